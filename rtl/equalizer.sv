@@ -165,7 +165,7 @@ module equalizer (
         .seed(seed)
     );
 
-    // Table of -r0 (64 + i) modulo 2^16 for seed index i, built from the seed
+    // Tabulate -r0 (64 + i) modulo 2^16 for each seed index i, from the seed
     // definition round(2^23 / (129 + 2i))
     function automatic logic [15:0] error_base(input int index);
         int divisor;
@@ -206,8 +206,9 @@ module equalizer (
         .gated_clk(nm_clk)
     );
 
-    // Hold H twice, behind its own clock gate, so that each byte is recoded
-    // for one product only and synthesis cannot merge the copies.
+    // Hold a second copy of H, so that each byte is recoded for one product
+    // only. The copy has its own clock gate, which keeps synthesis from
+    // merging it with the first.
     clock_gate u_gate_normalize_copy (
         .clk(clk),
         .enable(pw_valid && !stall),
@@ -235,22 +236,22 @@ module equalizer (
     end
 
     // Form the Newton step error and the byte products of Y conj(H)
-    logic                      mu_clk;
-    logic [24:0]               error;
-    logic [8:0]                mu_error;
-    logic [15:0]               mu_seed;
-    logic [4:0]                mu_exp;
-    logic [28:0]               mu_csi;
-    logic signed [23:0]        mu_rr_high;
-    logic signed [23:0]        mu_ii_high;
-    logic signed [23:0]        mu_ir_high;
-    logic signed [23:0]        mu_ri_high;
-    logic signed [24:0]        mu_rr_low;
-    logic signed [24:0]        mu_ii_low;
-    logic signed [24:0]        mu_ir_low;
-    logic signed [24:0]        mu_ri_low;
-    logic [7:0]                mu_bin;
-    logic [2:0]                mu_chan;
+    logic               mu_clk;
+    logic [24:0]        error;
+    logic [8:0]         mu_error;
+    logic [15:0]        mu_seed;
+    logic [4:0]         mu_exp;
+    logic [28:0]        mu_csi;
+    logic signed [23:0] mu_rr_high;
+    logic signed [23:0] mu_ii_high;
+    logic signed [23:0] mu_ir_high;
+    logic signed [23:0] mu_ri_high;
+    logic signed [24:0] mu_rr_low;
+    logic signed [24:0] mu_ii_low;
+    logic signed [24:0] mu_ir_low;
+    logic signed [24:0] mu_ri_low;
+    logic [7:0]         mu_bin;
+    logic [2:0]         mu_chan;
 
     // With mh = 2^15 + 2^9 i + low, 2^31 - mh r0 equals 2^9 base(i) - low r0
     // modulo 2^25. Its upper nine bits, (2^31 - mh r0) >>> 16, lie in -254 to
@@ -329,15 +330,15 @@ module equalizer (
     end
 
     // Refine the reciprocal and complete N
-    logic                  rc_clk;
-    logic [15:0]           refined;
-    logic [3:0][15:0]      rc_r1;
-    logic [4:0]            rc_exp;
-    logic [28:0]           rc_csi;
-    logic signed [32:0]    rc_nr;
-    logic signed [32:0]    rc_ni;
-    logic [7:0]            rc_bin;
-    logic [2:0]            rc_chan;
+    logic               rc_clk;
+    logic [15:0]        refined;
+    logic [3:0][15:0]   rc_r1;
+    logic [4:0]         rc_exp;
+    logic [28:0]        rc_csi;
+    logic signed [32:0] rc_nr;
+    logic signed [32:0] rc_ni;
+    logic [7:0]         rc_bin;
+    logic [2:0]         rc_chan;
 
     // r1 fits 16 bits whenever the power is nonzero. A zero power gives
     // N = 0, so r1 is unused.
@@ -363,7 +364,8 @@ module equalizer (
     // each byte is recoded for one product only. Each copy has its own clock
     // gate, which keeps synthesis from merging the copies.
     for (genvar c = 0; c < 4; c++) begin : g_r1
-        logic copy_clk;
+        logic        copy_clk;
+        logic [15:0] copy;
 
         clock_gate u_gate_copy (
             .clk(clk),
@@ -373,8 +375,10 @@ module equalizer (
         );
 
         always_ff @(posedge copy_clk) begin
-            rc_r1[c] <= refined;
+            copy <= refined;
         end
+
+        assign rc_r1[c] = copy;
     end
 
     // Multiply each half of N by each byte of r1

@@ -71,8 +71,9 @@ module fft_delay_sram #(
     end
 
     // Track the tick parity here for the read select, which keeps the engine
-    // tick counter off the path into the butterfly. The line reads nothing
-    // until DELAY ticks after it wakes, so the copy is in step by then.
+    // tick counter off the path into the butterfly. The copy only steps while
+    // the line is enabled, but the line output is unused until DELAY ticks
+    // after it is enabled again, and the copy is in step by then.
     clock_gate u_gate_line (
         .clk(clk),
         .enable(enable),

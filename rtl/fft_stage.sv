@@ -43,11 +43,22 @@ module fft_stage #(
         return enable ? {value[OUT_W:2], value[1] & ~tie} : OUT_W'(value);
     endfunction
 
-    // Halve a difference with ties to even
+    // Halve a difference that already carries its rounding step
     function automatic logic signed [OUT_W-1:0] halve_minus(input logic signed [OUT_W:0] value, input logic enable);
-        logic signed [OUT_W:0] rounded;
-        rounded = value + (OUT_W+1)'(value[1]);
-        return enable ? OUT_W'(rounded >>> 1) : OUT_W'(value);
+        return enable ? OUT_W'(value >>> 1) : OUT_W'(value);
+    endfunction
+
+    // Rounding a halved difference half to even adds 2 when both low bits of
+    // the difference are set. Those bits follow from the two low bits of each
+    // operand, so the step joins the subtraction instead of a second carry
+    // chain after it.
+    function automatic logic signed [2:0] minus_step(input logic [1:0] line, input logic [1:0] late,
+                                                     input logic enable);
+        logic low;
+        logic next;
+        low = line[0] ^ late[0];
+        next = line[1] ^ late[1] ^ (~line[0] & late[0]);
+        return {1'b0, enable & low & next, 1'b0};
     endfunction
 
     // Multiplying the later sample by -j swaps its parts and exchanges the
@@ -59,8 +70,8 @@ module fft_stage #(
     assign carry = {1'b0, halve};
     assign plus_re = line_re + late_re + carry;
     assign plus_im = line_im + late_im + carry;
-    assign minus_re = line_re - late_re;
-    assign minus_im = line_im - late_im;
+    assign minus_re = line_re - late_re + minus_step(line_re[1:0], late_re[1:0], halve);
+    assign minus_im = line_im - late_im + minus_step(line_im[1:0], late_im[1:0], halve);
 
     assign plus_re_scaled = halve_plus(plus_re, line_re[0] ^ late_re[0], halve);
     assign plus_im_scaled = halve_plus(plus_im, line_im[0] ^ late_im[0], halve);

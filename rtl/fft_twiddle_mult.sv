@@ -108,8 +108,8 @@ module fft_twiddle_mult #(
     // Multiply by each twiddle byte
     // A 16x16 product does not fit one cycle at the slow corner, so this
     // cycle forms the products with the signed high and the unsigned low byte,
-    // and the result cycle adds them. The byte is the second operand, which
-    // the Booth mapping recodes, so its short rows set the adder tree depth.
+    // and the result cycle adds them. The byte goes second because the Booth
+    // mapping recodes that operand, which keeps the rows few.
     clock_gate u_gate_product (
         .clk(clk),
         .enable(load_product),
@@ -129,6 +129,8 @@ module fft_twiddle_mult #(
     end
 
     // Sum with the rounding bias, then round
+    // The byte products stay separate terms, so that they share one adder
+    // tree and a single carry chain.
     assign acc_re = (ACC_W'(rr_high) <<< 8) - (ACC_W'(ii_high) <<< 8) + ACC_W'(rr_low) - ACC_W'(ii_low) + ACC_W'(8192);
     assign acc_im = (ACC_W'(ri_high) <<< 8) + (ACC_W'(ir_high) <<< 8) + ACC_W'(ri_low) + ACC_W'(ir_low) + ACC_W'(8192);
 

@@ -274,6 +274,8 @@ module pilot_unit #(
     end
 
     // Sum, round half to even, saturate
+    // The byte products stay separate terms, so that they share one adder
+    // tree and a single carry chain.
     logic signed [30:0] sum_re;
     logic signed [30:0] sum_im;
     logic [31:0]        product;
