@@ -72,6 +72,7 @@
       "+test=fullscale",
       "+test=regs",
       "+test=step",
+      "+test=precursor",
       "+test=resets",
       "+test=idle",
       "+test=quarter"

@@ -192,9 +192,10 @@ same method, and its findings are S1 to S10 below.
        it on the sample port would widen ``s_axis_tuser`` for a value that
        the block itself reported.
      - moderate
-     - The step size is the low 8 bits of the channel's last
-       ``tcorr_data``, latched when the flagged symbol is admitted, and 0
-       after a restart. Only the latest step is tracked (see S1).
+     - The step size was taken from the channel's last ``tcorr_data``. That
+       rule failed a later case (V3) and was replaced: the front end now
+       sends the step it applied in ``s_axis_tuser``. Only the latest step
+       is tracked (see S1).
      - step
    * - C6
      - The core's copy of the register-clock toggle was reset by
@@ -348,8 +349,76 @@ fix now in the specification, or the reason for none.
        design as built, nor stated its margin, and the slot's loop through
        the response buffer no longer fits a window step of 40 cycles.
      - minor
-     - Both are rebuilt from the latencies as built. The latency is 1,043
-       cycles against 1,300 (257 spare), and the slot 611 against 640
+     - Both are rebuilt from the latencies as built. The latency is 1,045
+       cycles against 1,300 (255 spare), and the slot 611 against 640
        (29 spare), with the rule that ENGINE_LAT, the window step, ZS_LAT
        and IP_LAT add up to at most 319.
      - latency, workload, three_channels
+
+
+Second review of the specification
+----------------------------------
+
+A second review worked five cases through the specification as it then
+stood. Each row gives the outcome on the design and the test that now shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - After a step of d = 2 at symbol 12, the estimates of symbols 9 to 11
+       mix observations from both sides of the step. Turning all of them to
+       the new timing inverts carrier k = 64 of the old symbols.
+     - serious
+     - Already handled. Each observation is turned to the timing of the
+       target symbol, so later observations turn back, and the report of a
+       pre-step target is referred to the newest symbol's timing. A physical
+       test compares the equalized cells of symbols 9 to 11 with the sent
+       cells, and fails with the turns reversed.
+     - model tests, step
+   * - V2
+     - A path at -1 sample appears at tap 63. Read as a delay of +63, the Z
+       frame turns the estimate by 90 degrees a carrier between grid points.
+     - serious
+     - Already handled. Taps carry signed delays from -32 to 31 in the
+       window and the timing correction, and taps 32 to 63 feed Z frame
+       positions 224 to 255. Physical tests at -1 and -0.5 sample fail with
+       the pre-cursor turn removed.
+     - model tests, precursor
+   * - V3
+     - The block took the step size from its last report, but the front end
+       may apply an earlier report, or limit or combine reports. After
+       reports of +3 and +1 and a step of +3, the old observations were
+       turned by two samples too few, 180 degrees at k = 64.
+     - serious
+     - Fixed. ``s_axis_tuser`` widens to 17 bits, and bits 16:9 carry the
+       signed step that the front end applied before the symbol, 0 for
+       none. The physical test fails with the old rule.
+     - model tests, step
+   * - V4
+     - ``rst_n`` asserted alone cleared core registers that the register
+       port reads (symbol count, channel status, event hold) through their
+       reset pins. The change reached axil_clk flip-flops on an untimed
+       path, and could break setup there.
+     - serious
+     - Fixed. Those registers clear through D, and the status read data is
+       forced to 0 by ``rst_n`` as timed data. No register cleared by
+       ``s_axil_aresetn`` reaches the core. ``check_reset_domains.py``
+       found 14 such registers before the fix and none after.
+     - reset-domain check, regs unit bench, resets
+   * - V5
+     - A background symbol that ends early while a foreground Z frame is in
+       the engine could freeze the engine on an empty input FIFO.
+     - moderate
+     - Already handled. An early ``s_axis_tlast`` pads the frame with zeros
+       without a stall, the frame writes no pilots or carriers, and beats
+       after the 256th are dropped up to ``s_axis_tlast``.
+     - restart, demod_in unit bench
+

@@ -44,9 +44,9 @@ Positions are snapped to the routing tracks of their layer.
      - 2.40 um
      - x = 1,710.00 um
      - west to east: ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tuser[0]`` to
-       ``[9]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``,
+       ``[16]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``,
        ``clk``, ``rst_n``, ``tcorr_valid``, ``tcorr_channel[0]`` to ``[2]``,
-       ``tcorr_data[0]`` to ``[15]`` (67 pins)
+       ``tcorr_data[0]`` to ``[15]`` (74 pins)
    * - west
      - Metal3
      - 2.52 um
@@ -108,9 +108,11 @@ Resets
 Both resets are active low and enter without a synchronizer, so the chip
 delivers each one synchronous to its clock.
 
-* ``rst_n`` resets the core, straight to the reset pins of its flip-flops.
-  It may be asserted at any time, and it must be released on a ``clk`` edge
-  within its budget of 3.3 ns.
+* ``rst_n`` resets the core, mostly straight to the reset pins of its
+  flip-flops. The registers that the register port reads clear through D,
+  and ``rst_n`` also reaches the read-data register as timed data, so it must
+  be low across at least one ``clk`` edge. It may be asserted at any time
+  within its budget of 3.3 ns, and it must be released on a ``clk`` edge.
 * ``s_axil_aresetn`` resets the registers. It is asserted and released
   synchronous to ``s_axil_aclk`` within its budget of 9.0 ns. It clears
   EVENTS and the AXI4-Lite handshake through their reset pins, and the

@@ -41,10 +41,11 @@ Ports
      - ``clk``
      - sample, {Q[31:16], I[15:0]}
    * - ``s_axis_tuser``
-     - 10
+     - 17
      - in
      - ``clk``
-     - {step[9], index[8:3], channel[2:0]}, read from a symbol's first beat
+     - {step[16:9], index[8:3], channel[2:0]}, read from a symbol's first
+       beat
    * - ``s_axis_tvalid``
      - 1
      - in
@@ -204,7 +205,7 @@ Signal    Bits        Field
 ========  ==========  ==================================================
 tdata     [31:16]     Q, imaginary part
 tdata     [15:0]      I, real part
-tuser     [9]         timing step flag
+tuser     [16:9]      timing step in samples, signed, 0 for none
 tuser     [8:3]       symbol index s in the transmission frame, 0 to 39
 tuser     [2:0]       channel
 ========  ==========  ==================================================
@@ -263,18 +264,19 @@ restart, and these belong to the first symbol after the restart. Each later
 admitted symbol of the channel then delivers the carriers of the symbol three
 before it.
 
-*Timing step.* When you move the front end's window for a channel by the
-correction that the block last reported for it, you set the step flag on the
-first symbol of that channel taken with the new window. The block then turns
-the older gain references of that channel by the same step. Its size is the
-low 8 bits of the last ``tcorr_data`` reported for the channel, or 0 if none
-was reported since its last restart, so the front end must apply exactly that
-value. A flag on a symbol that restarts its channel is ignored.
+*Timing step.* When you move the front end's window for a channel, you put
+the number of samples it moved into the step field of the first symbol of
+that channel taken with the new window, and 0 into every other symbol. The
+field has the sense of ``tcorr_data``, so a later window is positive and a
+front end that applies a report of +3 sends +3. The step need not equal the
+last report. The block turns the older gain references of that channel by
+the step. A step on a symbol that is dropped, discarded or restarts its
+channel is ignored.
 
-The block tracks one step per channel, and a new flagged symbol replaces it.
-An estimate mixes gain references from the symbol that delivers it and the
-six before it, so every estimate is turned correctly only when the flagged
-symbols of a channel are at least six admitted symbols apart. With steps
+The block tracks one step per channel, and a symbol with a nonzero step
+replaces it. An estimate mixes gain references from the symbol that delivers
+it and the six before it, so every estimate is turned correctly only when
+the steps of a channel are at least six admitted symbols apart. With steps
 closer than that, an estimate whose references span two steps is turned for
 the later one only. The reports around a step are described in `Timing
 correction`_.
@@ -336,12 +338,12 @@ Reports of one channel come in the order of its symbols. The order across
 channels, and against the carrier output, is free.
 
 A report belongs to the estimate of the symbol three before the one that
-delivers it. The reports delivered by a flagged symbol and the two after it
-belong to symbols taken before the step, and they are given against the
-window after the step: the tracked step d, read as a signed 8-bit value, is
-subtracted from them. Such a report lies in -190 to 191. A front end that
-applies every report exactly therefore never steps twice for one
-correction.
+delivers it. The reports delivered by a symbol with a nonzero step and the
+two after it belong to symbols taken before the step, and they are given
+against the window after the step: the tracked step d, read as a signed
+8-bit value, is subtracted from them. Such a report lies in -190 to 191.
+A front end that applies every report exactly therefore never steps twice
+for one correction.
 
 The earliest significant path is searched over all 64 delays, -32 to 31.
 At low SNR, about 5 dB at the grid points, noise or the alias of an echo

@@ -315,8 +315,8 @@ The sequencer keeps this state for each channel:
    * - carrier slot
      - carrier-buffer slot (0 to 3) of the next admitted symbol
    * - step age
-     - arrivals since the last symbol flagged with a timing step, 0 at the
-       flagged one, saturating at 7 (7 means no step)
+     - arrivals since the last symbol with a nonzero step, 0 at that
+       symbol, saturating at 7 (7 means no step)
    * - step d
      - size of that step in samples, 8 bits, mod 256
 
@@ -338,32 +338,32 @@ Timing step
 ~~~~~~~~~~~
 
 A timing step of d samples turns carrier k by 2 pi k d/256. The front end
-flags the first symbol after it has applied a correction, and d is the
-timing correction that the block last reported for that channel (low 8 bits
-of ``tcorr_data``), latched when the flagged symbol is admitted. It is 0 if
-nothing was reported since the restart, and a flag on a symbol that restarts
-its channel is ignored.
+gives d in the step field of ``s_axis_tuser`` on the first symbol that it
+takes after moving the channel's window. When an admitted symbol carries a
+nonzero step, the channel's tracked step restarts with age 0 and d set to
+the field. A zero step lets the age grow as before. A step on a symbol that
+restarts its channel, or that is dropped or discarded, is ignored.
 
-With m = n - age the flagged symbol, an observation is post-step when its
-symbol is m or later, and the target t is post-step when age >= 3. An
-observation on the other side of the step from t is turned before mixing, by
-conj(W256[(k d) mod 256]) from pre-step to post-step and by W256[(k d) mod
-256] the other way, as ``sat16(cmul(obs, w))``. Here k is the carrier of the
-grid point actually read, so held points use the edge carrier. The turn is
-made as the observation is read, because the same stored observation is
-turned for one target and not for another. pilot_interp requests the turn
-a cycle ahead with its angle, sends the observation to the derotation
-multiplier in pilot_unit, and registers the turned value in its own
-pipeline.
+With m = n - age the symbol that carried the step, an observation is post-
+step when its symbol is m or later, and the target t is post-step when age
+>= 3. An observation on the other side of the step from t is turned before
+mixing, by conj(W256[(k d) mod 256]) from pre-step to post-step and by
+W256[(k d) mod 256] the other way, as ``sat16(cmul(obs, w))``. Here k is the
+carrier of the grid point actually read, so held points use the edge
+carrier. The turn is made as the observation is read, because the same
+stored observation is turned for one target and not for another.
+pilot_interp requests the turn a cycle ahead with its angle, sends the
+observation to the derotation multiplier in pilot_unit, and registers the
+turned value in its own pipeline.
 
-The block tracks one step per channel, and a new flagged symbol replaces it.
+The block tracks one step per channel, and a new nonzero step replaces it.
 The estimate formed at arrival n reads observations of arrivals n-6 to n, so
-every estimate is turned correctly only when the flagged symbols of a
-channel are at least six arrivals apart. An estimate whose observations
-span two steps is turned for the later step only.
+every estimate is turned correctly only when the steps of a channel are at
+least six arrivals apart. An estimate whose observations span two steps is
+turned for the later step only.
 
 The timing report of an estimate whose target precedes the tracked step
-(age < 3, the estimates formed at the flagged symbol and the two after it)
+(age < 3, the estimates formed at the stepped symbol and the two after it)
 is given against the window after the step, so d is subtracted from it (see
 `Window and timing correction`_). A front end that applies every report
 exactly therefore never steps twice for one correction.
@@ -407,6 +407,18 @@ then jumps early and the window widens. This design does not correct it.
 You trade it through the WINDOW register: a smaller WIN_THR rejects more of
 these taps but also misses weak early paths, and a larger one does the
 opposite.
+
+*Known weakness.* Holding the edge values at grid points 27 to 36 breaks the
+phase ramp of a delayed path, and the window cuts the response that this
+step spreads over the circle. At 60 dB SNR in the model's physical tests, a
+single path two samples after the window start gives an error of -11 dB at
+k = +-106 and -23 dB at k = 64, and paths at 0 and +3 samples give -3 dB at
+the worst carrier and -16 dB at k = 64. With the true channel at the held
+points the same cases are exact. A timing loop that applies every report
+keeps the first path within a sample of TCORR_TARGET, where the error is
+small, but a fractional-delay path at the reset WIN_THR of 5 settles up to
+3.5 samples late, because its sidelobes count as significant taps. This
+design does not correct it.
 
 The grid sits on bins 4g + 2, so the I frame returns the response multiplied
 by e\ :sup:`-j 2 pi 2 dl/256`. The Z frame's first multiplier removes this
@@ -532,14 +544,14 @@ sequencer starts the Z frame                                           1
 first Z sample at the engine (ZS_LAT 2 and the input register)         3
 rest of the Z frame input                                            255
 Z frame drains (ENGINE_LAT)                                          271
-equalizer (the carrier read, CS_RD_LAT = 3, runs inside it)           10
+equalizer (the carrier read, CS_RD_LAT = 3, runs inside it)           12
 output port register                                                   1
-total                                                              1,043
+total                                                              1,045
 ==============================================================  ========
 
-The latency run measures the same 1,043 cycles. Against the limit of 1,300
-cycles (see *portofino-demod ports and registers*, section "Throughput and
-latency") the margin is 257 cycles.
+The latency run measures the same 1,045 cycles (FIGURE latency_cycles).
+Against the limit of 1,300 cycles (see *portofino-demod ports and
+registers*, section "Throughput and latency") the margin is 255 cycles.
 
 Shared memories
 ~~~~~~~~~~~~~~~
@@ -651,7 +663,7 @@ values.
      - 3
    * - equalizer
      - Z position on the bus to its beat on ``q_valid``
-     - 10
+     - 12
 
 .. list-table::
    :header-rows: 1
@@ -814,7 +826,14 @@ state has a reset. Datapath registers have none, and no unknown datapath
 value reaches a valid output after reset.
 
 ``rst_n`` drives the asynchronous reset pins of the core's control flip-flops,
-and recovery and removal are timed to core_clk. ``s_axil_aresetn`` reaches no
+and recovery and removal are timed to core_clk. The registers that the
+register port reads (the symbol count, each channel's cnt, first tap and
+spread, and the event hold) are the exception. They clear through D at the
+first core_clk edge with ``rst_n`` low, because a reset-pin arc into the
+axil_clk domain is not timed, and ``rst_n`` asserted alone could otherwise
+change them just before an axil_clk edge. The read data of SYMBOLS and
+CH_STATUS is forced to 0 by ``rst_n`` itself, so a read taken at that first
+edge also returns 0. ``s_axil_aresetn`` reaches no
 core_clk flip-flop. It clears EVENTS and the AXI4-Lite handshake state (the
 flags of a held write address and write data, ``bvalid`` and ``rvalid``)
 through their asynchronous reset pins, timed to axil_clk. CTRL, WINDOW, the
@@ -1090,7 +1109,7 @@ pitch of 2.40 um (five tracks), and west and east pins on Metal3 at 2.52 um
 Edge      Ports                                                 Pins   Span
 ========  ====================================================  =====  ========
 north     ``m_axis_*``                                          76     180.0 um
-south     ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``         67     158.4 um
+south     ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``         74     175.2 um
 west      ``s_axil_*``                                          108    269.6 um
 east      ``scan_en``, ``scan_in``, ``scan_out``                17     40.3 um
 ========  ====================================================  =====  ========
@@ -1262,8 +1281,12 @@ expected outputs, per channel and in order. Each run reads one case folder.
      - nothing lost or shifted
    * - restart
      - enable part-way, disable, RESTART, index jump, index 40 or more,
-       short and long symbols, disabled and unknown channels
-     - restart rules, events
+       short and long symbols, disabled and unknown channels, then a short
+       symbol of 100 beats on another channel at three points of one
+       channel's Z frame (during its input, early in its drain and at its
+       end) with nothing queued
+     - restart rules, events, every wait reached within the watchdog's
+       20,000 cycles
    * - three_channels
      - 3 channels in rotation
      - FIGURE three_channel_symbol_cycles, at most 640
@@ -1275,9 +1298,15 @@ expected outputs, per channel and in order. Each run reads one case folder.
        clocks, WINDOW changes between symbols
      - each event seen once, each RESTART acted on once
    * - step
-     - a timing step flagged on one channel, another channel reporting
-       before it
-     - step rotation, reports against the window after the step
+     - a step of the last reported size on one channel, another channel
+       reporting before it, then on a third channel a step of +3 after
+       reports of +3 and +1
+     - step rotation, reports against the window after the step, step
+       size taken from ``s_axis_tuser``
+   * - precursor
+     - 3 channels with a path one sample early, one half a sample early,
+       and one early path with two echoes
+     - pre-cursor taps in the window and the Z frame
    * - resets
      - each reset alone in mid-traffic, an access in the first cycle after
        each
@@ -1291,8 +1320,14 @@ expected outputs, per channel and in order. Each run reads one case folder.
 
 Every run also carries the two assertions of `Shared memories`_. Unit
 benches in ``tests/unit/`` check fft_engine, the pilot units, cir_unit and
-the equalizer bit for bit against the model, and carrier_store, demod_out
-and regs on their own (``tests/unit/infra``).
+the equalizer bit for bit against the model, and demod_in, carrier_store,
+demod_out and regs on their own (``tests/unit/infra``).
+
+``scripts/check_reset_domains.py`` elaborates the RTL and fails when a
+register with a reset pin driven by one domain's reset reaches a flip-flop
+of the other domain. The sign-off crossing check does not judge reset
+domains. Its cases in ``tests/cases/reset_domains_*`` show it failing on such
+a register and on a clock that it cannot trace.
 
 The model (``model/gen_cases.py``) writes the cases to ``tests/cases/NAME/``,
 and the testbench reads them with ``$readmemh``.
@@ -1315,6 +1350,10 @@ and the testbench reads them with ``$readmemh``.
      - 76-bit {marker, 0, tlast, tuser[8:0], tdata[63:0]}
    * - tcorr_cN.hex
      - 17-bit {marker, tcorr_data[15:0]}
+   * - waits.hex
+     - 32-bit, ten words for each wait (code 3) in script order: the carrier
+       beats and then the timing reports that channels 0 to 4 must have
+       delivered before the wait counts its cycles
 
 A marker word is a reset boundary. On a core reset the testbench drops every
 expected beat of a channel up to and including the channel's next marker,
@@ -1323,10 +1362,10 @@ beyond what has already arrived.
 ======  ==================================================  =====================================
 Code    Word                                                Operation
 ======  ==================================================  =====================================
-1       {4'h1, 12'h0, nbeats[15:0], 22'h0, tuser[9:0]}      send a symbol of the next nbeats beats
-2       {4'h2, 16'h0, addr[11:0], data[31:0]}               AXI4-Lite write, wait for the response
-3       {4'h3, 28'h0, cycles[31:0]}                         wait for every expected output, then
-                                                            cycles more
+1       {4'h1, 12'h0, nbeats[15:0], 15'h0, tuser[16:0]}     send a symbol of the next nbeats beats
+2       {4'h2, 12'h0, wstrb[3:0], addr[11:0], data[31:0]}   AXI4-Lite write, wait for the response
+3       {4'h3, 28'h0, cycles[31:0]}                         wait for the outputs of its waits.hex
+                                                            entry, then cycles more
 4       {4'h4, 16'h0, addr[11:0], data[31:0]}               AXI4-Lite read, compare with data
 5       {4'h5, 28'h0, cycles[31:0]}                         rst_n low for cycles, in mid-traffic
 6       {4'h6, 28'h0, cycles[31:0]}                         s_axil_aresetn low for cycles axil

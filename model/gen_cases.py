@@ -36,7 +36,7 @@ class Case:
     # script operations
 
     def symbol(self, chan, index, beats, cells=None, step=0):
-        tuser = (step << 9) | ((index & 63) << 3) | (chan & 7)
+        tuser = ((step & 0xFF) << 9) | ((index & 63) << 3) | (chan & 7)
         self.ops.append((OP_SYMBOL << 60) | (len(beats) << 32) | tuser)
         for n, (i, q) in enumerate(beats):
             last = int(n == len(beats) - 1)
@@ -62,6 +62,11 @@ class Case:
         self.waits.append(counts)
         self.settled = True
 
+    def pause(self, cycles):
+        """Idle for cycles after the last symbol, waiting only for the outputs of the last wait."""
+        self.ops.append((OP_WAIT << 60) | cycles)
+        self.waits.append(self.waits[-1] if self.waits else [0] * (2 * CHANNEL_SLOTS))
+
     def core_reset(self, cycles):
         self.ops.append((OP_CORE_RESET << 60) | cycles)
         self.model.core_reset()
@@ -73,11 +78,21 @@ class Case:
 
     # traffic helpers
 
+    def last_report(self, chan):
+        """The channel's latest timing report as the front end reads it, or 0."""
+        reports = [data for marker, data in self.model.tcorr[chan] if not marker]
+        return sign_extend(reports[-1], 16) if reports else 0
+
     def send(self, chan, channel, index=None, step=0, length=256):
-        """Send the next symbol of a simulated channel; index defaults to the previous plus one."""
+        """Send the next symbol of a simulated channel; index defaults to the previous plus one.
+
+        A nonzero step moves the front end's window for this channel later by that many samples
+        before the symbol, and the symbol carries the step it was taken with.
+        """
         if index is None:
             index = self.next_index.get(chan, 0)
         self.next_index[chan] = (index + 1) % 40
+        channel.shift += step
         beats, cells = channel.symbol(index)
         if length < 256:
             beats = beats[:length]
@@ -252,6 +267,27 @@ def case_restart():
     case.read(ADDR_SYMBOLS)
     case.write(ADDR_EVENTS, 0xFFFFFFFF)
     case.read(ADDR_EVENTS)
+
+    # start channel 3 as the foreground
+    foreground = Channel(PROFILE_A, 1401)
+    background = Channel(PROFILE_LATE, 1402)
+    case.next_index[3] = 20
+    case.write(ADDR_CTRL, 0xF)
+    for _ in range(3):
+        case.send(3, foreground)
+    case.wait(400)
+
+    # A background symbol of 100 beats lands during the Z frame input, early in its drain
+    # and at its end, each time after the last foreground sample with nothing queued.
+    for delay in (600, 800, 930):
+        case.send(3, foreground)
+        case.pause(delay)
+        case.send(1, background, length=100)
+        case.wait(200)
+    case.read(ADDR_EVENTS)
+    case.read(ADDR_CH_STATUS + 12)
+    case.read(ADDR_CH_STATUS + 4)
+    case.read(ADDR_SYMBOLS)
     return case
 
 
@@ -367,14 +403,46 @@ def case_step():
     for round_number in range(12):
         if round_number == 7:
             case.wait(20)
-            ch0.shift = sign_extend(case.model.channels[0].last_tcorr, 8)
-            case.send(0, ch0, step=1)
+            case.send(0, ch0, step=case.last_report(0))
         else:
             case.send(0, ch0)
         case.send(1, ch1)
     case.wait(100)
     case.read(ADDR_CH_STATUS)
     case.read(ADDR_CH_STATUS + 4)
+    case.read(ADDR_SYMBOLS)
+
+    # step channel 2 by other than its last report
+    ch2 = Channel([(0, 1.0)], 1201, snr_db=60.0)
+    ch3 = Channel(PROFILE_A, 1202)
+    case.next_index.update({2: 0, 3: 25})
+    case.write(ADDR_CTRL, 0xF)
+
+    # Report +3 after symbol 10 and +1 after symbol 11, through the target, then step by +3.
+    case.write(ADDR_WINDOW, window_value(5, 9, 2, -3))
+    for index in range(18):
+        if index == 11:
+            case.wait(20)
+            case.write(ADDR_WINDOW, window_value(5, 9, 2, -1))
+        case.send(2, ch2, step=3 if index == 12 else 0)
+        case.send(3, ch3)
+    case.wait(100)
+    case.read(ADDR_CH_STATUS + 8)
+    case.read(ADDR_SYMBOLS)
+    return case
+
+
+def case_precursor():
+    case = Case("precursor")
+    channels = [(0, Channel([(-1, 1.0)], 1301, snr_db=60.0)),
+                (1, Channel([(-0.5, 1.0)], 1302, snr_db=60.0)),
+                (2, Channel([(-1, 1.0), (0, 0.4j), (2, -0.2)], 1303))]
+    case.next_index = {0: 14, 1: 39, 2: 3}
+    case.write(ADDR_CTRL, 0x7)
+    rotation(case, channels, 10)
+    case.wait(100)
+    for c in range(3):
+        case.read(ADDR_CH_STATUS + 4 * c)
     case.read(ADDR_SYMBOLS)
     return case
 
@@ -447,6 +515,7 @@ CASES = {
     "regs": case_regs,
     "step": case_step,
     "resets": case_resets,
+    "precursor": case_precursor,
     "idle": case_idle,
     "quarter": case_quarter,
 }

@@ -77,6 +77,11 @@ def turn(value, carrier, d, to_post):
     return (sat16(r[0]), sat16(r[1]))
 
 
+def step_offset(age, d):
+    """Samples subtracted from a report whose target precedes the tracked step."""
+    return sign_extend(d, 8) if age < 3 else 0
+
+
 def interpolate_grid(read, s_t, cnt, age, d):
     """Time interpolation onto the 64-point grid for the target of the estimate formed at arrival n.
 
@@ -206,7 +211,6 @@ class ChannelState:
         self.prev = None
         self.age = AGE_NONE
         self.d = 0
-        self.last_tcorr = 0
 
 
 class Demodulator:
@@ -280,10 +284,10 @@ class Demodulator:
             self.tcorr[c].append((1, 0))
 
     def symbol(self, tuser, beats):
-        """Take one symbol: tuser {step, index, chan} and its beats as (I, Q) pairs, tlast on the last."""
+        """Take one symbol: tuser {step[16:9], index, chan} and its beats as (I, Q) pairs, tlast on the last."""
         chan = tuser & 7
         index = (tuser >> 3) & 63
-        step = (tuser >> 9) & 1
+        step = (tuser >> 9) & 0xFF
 
         # channel checks
         if chan >= self.num_channels:
@@ -306,12 +310,11 @@ class Demodulator:
             state.cnt = 1
             state.age = AGE_NONE
             state.d = 0
-            state.last_tcorr = 0
         else:
             state.cnt = min(state.cnt + 1, 7)
             if step:
                 state.age = 0
-                state.d = state.last_tcorr & 0xFF
+                state.d = step
             else:
                 state.age = min(state.age + 1, AGE_NONE)
         state.pending = False
@@ -369,9 +372,8 @@ class Demodulator:
                              self._window_field(16, 5),
                              sign_extend(self._window_field(24, 6), 6))
         # a target ahead of the tracked step reports against the window after the step
-        report = result["tcorr"] - (sign_extend(state.d, 8) if state.age < 3 else 0)
+        report = result["tcorr"] - step_offset(state.age, state.d)
         self.tcorr[chan].append((0, report & 0xFFFF))
-        state.last_tcorr = report & 0xFF
         state.first = result["first"]
         state.spread = result["spread"]
 
@@ -392,4 +394,4 @@ class Demodulator:
             values.append(complex(x_re, x_im) / 8192.0)
         self.symbols = (self.symbols + 1) & 0xFFFFFFFF
         self.estimates.append({"chan": chan, "arrival": arrival - 3, "index": s_t,
-                               "carriers": carriers, "x": values, "window": result})
+                               "carriers": carriers, "x": values, "window": result, "report": report})

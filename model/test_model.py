@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Model self-test"""
 
+import contextlib
 import filecmp
 import os
 import sys
@@ -15,6 +16,7 @@ import fft
 import gen_cases
 import gen_tables
 import mode_e
+from channel import Channel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -272,6 +274,171 @@ def test_timing_step():
     assert across < before + 3.0
     reports = [value for _, value in case.model.tcorr[0]]
     assert reports[0] == 3 and reports[-1] == 0
+
+
+# physical checks against the cells sent
+
+# Carrier EVM bound at 60 dB SNR for a path within a sample of the window start. The
+# fixed-point chain and the held band edges leave about -33 dB there, while a turn in the
+# wrong direction or by the wrong step gives -14 to -17 dB.
+EVM_LIMIT_DB = -25.0
+
+# A path at -0.5 sample spreads over every tap, and the window cuts its tails, so the band
+# edges reach about -11 dB. The bound keeps every 16-QAM cell inside its decision region
+# (error below half the spacing, 1/sqrt(10)), and carriers up to |k| = 64 must stay 7 dB
+# better than that.
+FRACTIONAL_LIMIT_DB = -10.0
+FRACTIONAL_INNER_LIMIT_DB = -17.0
+
+
+def carrier_evm_db(case, estimate):
+    """EVM of each carrier against the cell sent, in dB of the unit 16-QAM power."""
+    cells = case.sent[(estimate["chan"], estimate["arrival"])]
+    carriers = np.array(estimate["carriers"])
+    x = np.array(estimate["x"]) * np.sqrt(2.0)
+    error = np.abs(x - cells[carriers - mode_e.CARRIER_MIN]) ** 2
+    return carriers, 10.0 * np.log10(np.maximum(error, 1e-12))
+
+
+def check_evm(case, chan, indexes, limit, inner_limit=None):
+    """Every carrier of the estimates of these symbol indexes within the limit."""
+    estimates = [e for e in case.model.estimates if e["chan"] == chan and e["index"] in indexes]
+    assert len(estimates) == len(indexes), "channel %d: %d estimates for %d symbols" % (
+        chan, len(estimates), len(indexes))
+    for estimate in estimates:
+        carriers, evm = carrier_evm_db(case, estimate)
+        worst = int(np.argmax(evm))
+        inner = np.abs(carriers) <= 64
+        report("channel %d symbol %d: worst %.1f dB at k = %d, k = 4 %.1f dB, k = 64 %.1f dB, |k| <= 64 %.1f dB"
+               % (chan, estimate["index"], evm[worst], carriers[worst], evm[carriers == 4][0],
+                  evm[carriers == 64][0], evm[inner].max()))
+        assert evm[worst] <= limit, "symbol %d: k = %d at %.1f dB, above %.1f dB" % (
+            estimate["index"], carriers[worst], evm[worst], limit)
+        if inner_limit is not None:
+            assert evm[inner].max() <= inner_limit, "symbol %d: %.1f dB inside |k| <= 64, above %.1f dB" % (
+                estimate["index"], evm[inner].max(), inner_limit)
+
+
+def channel_reports(case, chan):
+    return {e["index"]: demod.sign_extend(e["report"], 16) for e in case.model.estimates if e["chan"] == chan}
+
+
+@contextlib.contextmanager
+def replaced(owner, name, value):
+    saved = owner[name] if isinstance(owner, dict) else getattr(owner, name)
+    if isinstance(owner, dict):
+        owner[name] = value
+    else:
+        setattr(owner, name, value)
+    try:
+        yield
+    finally:
+        if isinstance(owner, dict):
+            owner[name] = saved
+        else:
+            setattr(owner, name, saved)
+
+
+def must_fail(check, rule, *replacements):
+    """Run the check with a wrong rule in place; it has to fail."""
+    with contextlib.ExitStack() as stack:
+        for owner, name, value in replacements:
+            stack.enter_context(replaced(owner, name, value))
+        try:
+            check()
+        except AssertionError as error:
+            report("with %s the check fails, as it must (%s)" % (rule, error))
+            return
+    raise AssertionError("the check passed with %s" % rule)
+
+
+def reversed_turn(value, carrier, d, to_post):
+    return turn_as_specified(value, carrier, d, not to_post)
+
+
+turn_as_specified = demod.turn
+
+
+def case_two_sample_step():
+    """One path at +1 with the target at -1, so the block reports +2; the front end applies it."""
+    # Keep the path within a sample of the window start on both sides of the step. A path
+    # two samples away already costs about -11 dB at the band edges, step or not.
+    case = gen_cases.Case("two_sample_step")
+    channel = Channel([(1, 1.0)], 1501, snr_db=60.0)
+    case.write(demod.ADDR_CTRL, 0x1)
+    case.write(demod.ADDR_WINDOW, gen_cases.window_value(5, 9, 2, -1))
+    for index in range(18):
+        case.send(0, channel, step=2 if index == 12 else 0)
+    return case
+
+
+def test_physical_two_sample_step():
+    def check():
+        case = case_two_sample_step()
+        check_evm(case, 0, (9, 10, 11), EVM_LIMIT_DB)
+
+        # every report from the flagged symbol on is against the window after the step
+        reports = channel_reports(case, 0)
+        assert all(reports[index] == 2 for index in range(0, 9)), "reports before the step %s" % reports
+        assert all(reports[index] == 0 for index in range(9, 15)), "reports from the step on %s" % reports
+        report("reports formed at symbols 3 to 11 are +2, and those formed from symbol 12 on are 0")
+
+    check()
+    must_fail(check, "the turns reversed", (demod, "turn", reversed_turn))
+    must_fail(check, "no step offset on the reports", (demod, "step_offset", lambda age, d: 0))
+
+
+def test_physical_precursor():
+    case = gen_cases.case_precursor()
+
+    def check_paths(case):
+        # The first sidelobes of a path at -0.5 lie 9.6 dB under its peak, inside the
+        # significance cut, so its report may be -2 as well as -1 or 0.
+        for chan, delays, reports, limit, inner_limit in (
+                (0, (-1, -1), (-1, -1), EVM_LIMIT_DB, None),
+                (1, (-1, 0), (-2, 0), FRACTIONAL_LIMIT_DB, FRACTIONAL_INNER_LIMIT_DB)):
+            estimates = [e for e in case.model.estimates if e["chan"] == chan]
+            check_evm(case, chan, [e["index"] for e in estimates], limit, inner_limit)
+
+            # check the report (TCORR_TARGET 0) and a window around the path, at most five taps plus the margins
+            for estimate in estimates:
+                window = estimate["window"]
+                low = max(window["first"] - 2, -32)
+                high = min(window["last"] + 2, 31)
+                value = demod.sign_extend(estimate["report"], 16)
+                assert reports[0] <= value <= reports[1], "channel %d report %d" % (chan, value)
+                assert low <= delays[0] and high >= delays[1] and high - low <= 8, "window %d to %d" % (low, high)
+            report("channel %d: reports %s, window %d to %d" % (
+                chan, sorted(set(demod.sign_extend(e["report"], 16) for e in estimates)), low, high))
+
+    check_paths(case)
+
+    # drop the half turn of the pre-cursor taps in the first Z multiplier
+    position = np.arange(256)
+    wrong = (fft._EXPONENTS[(fft.KIND_Z, 1)] - np.where(position % 64 >= 32, 128, 0)) % 256
+    must_fail(lambda: check_paths(gen_cases.case_precursor()), "no pre-cursor half turn in the Z frame",
+              (fft._EXPONENTS, (fft.KIND_Z, 1), wrong))
+
+
+def test_physical_step_size():
+    def check():
+        case = gen_cases.case_step()
+        reports = channel_reports(case, 2)
+        assert reports[7] == 3 and reports[8] == 1, "reports %s" % reports
+        check_evm(case, 2, (9, 10, 11), EVM_LIMIT_DB)
+        report("reports +3 after symbol 10 and +1 after symbol 11, step +3 before symbol 12")
+
+    # The superseded rule took the step size from the last report instead of the step field.
+    as_specified = demod.Demodulator.symbol
+
+    def last_report_rule(model, tuser, beats):
+        chan = tuser & 7
+        if (tuser >> 9) & 0xFF and chan < model.num_channels and model.tcorr[chan]:
+            tuser = (tuser & 0x1FF) | ((model.tcorr[chan][-1][1] & 0xFF) << 9)
+        as_specified(model, tuser, beats)
+
+    check()
+    must_fail(check, "the step taken from the last report", (demod.Demodulator, "symbol", last_report_rule))
 
 
 def test_cases_up_to_date():

@@ -5,7 +5,7 @@ module demod_in (
     input  logic        stall,
 
     input  logic [31:0] s_axis_tdata,
-    input  logic [9:0]  s_axis_tuser,
+    input  logic [16:0] s_axis_tuser,
     input  logic        s_axis_tvalid,
     output logic        s_axis_tready,
     input  logic        s_axis_tlast,
@@ -13,7 +13,7 @@ module demod_in (
     output logic        head_valid,
     output logic [2:0]  head_chan,
     output logic [5:0]  head_index,
-    output logic        head_step,
+    output logic [7:0]  head_step,
     input  logic        f_start,
     input  logic        drop_start,
 
@@ -36,14 +36,14 @@ module demod_in (
     } state_t;
 
     // Beat FIFO
-    logic [42:0]              fifo_data [DEPTH];
+    logic [49:0]              fifo_data [DEPTH];
     logic [$clog2(DEPTH)-1:0] write_ptr;
     logic [$clog2(DEPTH)-1:0] read_ptr;
     logic [$clog2(DEPTH):0]   count;
     logic                     push;
     logic                     pop;
     logic                     empty;
-    logic [42:0]              head;
+    logic [49:0]              head;
 
     assign empty = (count == '0);
     assign push = s_axis_tvalid && s_axis_tready;
@@ -89,7 +89,7 @@ module demod_in (
     assign head_valid = (state == IDLE) && !empty;
     assign head_chan = head[34:32];
     assign head_index = head[40:35];
-    assign head_step = head[41];
+    assign head_step = head[48:41];
 
     logic feeding;
     logic take_beat;
@@ -97,7 +97,7 @@ module demod_in (
 
     assign feeding = f_start || ((state == FEED) && !stall);
     assign take_beat = feeding && !ended;
-    assign head_last = head[42];
+    assign head_last = head[49];
     assign pop = take_beat || ((drop_start || (state == DRAIN)) && !empty);
 
     assign f_valid = f_start || (state == FEED);

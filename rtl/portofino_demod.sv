@@ -6,7 +6,7 @@ module portofino_demod #(
     input  logic        rst_n,
 
     input  logic [31:0] s_axis_tdata,
-    input  logic [9:0]  s_axis_tuser,
+    input  logic [16:0] s_axis_tuser,
     input  logic        s_axis_tvalid,
     output logic        s_axis_tready,
     input  logic        s_axis_tlast,
@@ -74,7 +74,7 @@ module portofino_demod #(
     logic        head_valid;
     logic [2:0]  head_chan;
     logic [5:0]  head_index;
-    logic        head_step;
+    logic [7:0]  head_step;
     logic        f_start;
     logic        drop_start;
     logic        f_valid;
@@ -256,9 +256,6 @@ module portofino_demod #(
         .z_re(z_re),
         .z_im(z_im),
         .win_done(win_done),
-        .tcorr_valid(tcorr_valid),
-        .tcorr_data(tcorr_data),
-        .tcorr_channel(tcorr_channel),
         .step_offset(step_offset),
         .pilot_done(pilot_done),
         .ei_valid(ei_valid),

@@ -222,12 +222,14 @@ module regs #(
     end
 
     // Hold core events until an axil_clk edge has taken them
+    // EVENTS samples the hold, so it clears through D. A reset-pin arc is not timed into the
+    // s_axil_aclk domain, and rst_n asserted alone could then break setup there.
     logic [15:0] event_in;
     logic [15:0] event_hold;
 
     assign event_in = {ev_bad_channel, ev_drop, ev_index_err, ev_length_err} & EVENT_BITS;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             event_hold <= 16'd0;
         end else begin
@@ -267,6 +269,8 @@ module regs #(
     assign ar_take = s_axil_arvalid && s_axil_arready;
     assign read_word = s_axil_araddr[11:2];
 
+    // Mask the core status with rst_n itself. The status registers clear only at the first clk edge
+    // of a core reset, and a read in that cycle would otherwise return their old values.
     always_comb begin
         read_value = 32'd0;
         case (read_word)
@@ -274,10 +278,10 @@ module regs #(
             WORD_CTRL: read_value = {27'd0, cfg_ch_en};
             WORD_WINDOW: read_value = {2'd0, cfg_target, 3'd0, cfg_margin, 3'd0, cfg_tap_thr, 3'd0, cfg_win_thr};
             WORD_EVENTS: read_value = {7'd0, events[15], 3'd0, events[14:10], 3'd0, events[9:5], 3'd0, events[4:0]};
-            WORD_SYMBOLS: read_value = symbols_count;
+            WORD_SYMBOLS: read_value = rst_n ? symbols_count : 32'd0;
             default: begin
                 for (int c = 0; c < NUM_CHANNELS; c++) begin
-                    if (read_word == WORD_STATUS + 10'(c)) begin
+                    if (read_word == WORD_STATUS + 10'(c) && rst_n) begin
                         read_value = {13'd0, ch_cnt[3*c +: 3], 2'd0, ch_first[6*c +: 6], 2'd0, ch_spread[6*c +: 6]};
                     end
                 end

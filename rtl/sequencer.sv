@@ -15,7 +15,7 @@ module sequencer #(
     input  logic        head_valid,
     input  logic [2:0]  head_chan,
     input  logic [5:0]  head_index,
-    input  logic        head_step,
+    input  logic [7:0]  head_step,
     output logic        f_start,
     output logic        drop_start,
     input  logic        f_valid,
@@ -44,9 +44,6 @@ module sequencer #(
     input  logic [15:0] z_re,
     input  logic [15:0] z_im,
     input  logic        win_done,
-    input  logic        tcorr_valid,
-    input  logic [15:0] tcorr_data,
-    input  logic [2:0]  tcorr_channel,
     output logic [7:0]  step_offset,
 
     input  logic        pilot_done,
@@ -102,7 +99,6 @@ module sequencer #(
     logic [1:0] slot [CH];
     logic [2:0] step_age [CH];
     logic [7:0] step_d [CH];
-    logic [7:0] last_tcorr [CH];
     logic       z_pending [CH];
     logic       restart_pending [CH];
     logic [4:0] enable_q;
@@ -203,6 +199,7 @@ module sequencer #(
     logic [5:0] expected_index;
     logic       index_jump;
     logic       restart;
+    logic       stepped;
     logic [2:0] count_new;
     logic [2:0] age_new;
     logic [7:0] d_new;
@@ -213,22 +210,41 @@ module sequencer #(
     assign index_jump = prev_known[head_slot_chan] && (head_index != expected_index);
     assign restart = restart_pending[head_slot_chan] || index_jump;
     assign count_new = restart ? 3'd1 : ((count[head_slot_chan] == 3'd7) ? 3'd7 : count[head_slot_chan] + 3'd1);
-    assign age_new = restart ? 3'd7 : (head_step ? 3'd0 : ((step_age[head_slot_chan] == 3'd7) ? 3'd7 : step_age[head_slot_chan] + 3'd1));
-    assign d_new = restart ? 8'd0 : (head_step ? last_tcorr[head_slot_chan] : step_d[head_slot_chan]);
+    assign stepped = (head_step != 8'd0);
+    assign age_new = restart ? 3'd7 : (stepped ? 3'd0 : ((step_age[head_slot_chan] == 3'd7) ? 3'd7 : step_age[head_slot_chan] + 3'd1));
+    assign d_new = restart ? 8'd0 : (stepped ? head_step : step_d[head_slot_chan]);
     assign job_new = (count_new >= 3'd4);
     assign target_index = (head_index >= 6'd3) ? head_index - 6'd3 : head_index + 6'd37;
+
+    // Symbol counts
+    // The register port samples the counts on s_axil_aclk, so they clear through D. A reset-pin
+    // arc is not timed, and rst_n asserted alone could then break setup in that domain.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int c = 0; c < CH; c++) begin
+                count[c] <= '0;
+            end
+        end else begin
+            if (admit) begin
+                count[head_chan] <= count_new;
+            end else if (drop_start && head_enabled && head_index_bad) begin
+                count[head_chan] <= '0;
+            end
+            if (f_done && !f_ok) begin
+                count[flight[flight_last].chan] <= '0;
+            end
+        end
+    end
 
     // Channel state updates
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int c = 0; c < CH; c++) begin
-                count[c] <= '0;
                 prev_known[c] <= 1'b0;
                 prev_index[c] <= '0;
                 slot[c] <= '0;
                 step_age[c] <= 3'd7;
                 step_d[c] <= '0;
-                last_tcorr[c] <= '0;
                 z_pending[c] <= 1'b0;
                 restart_pending[c] <= 1'b0;
             end
@@ -237,9 +253,6 @@ module sequencer #(
             enable_q <= cfg_ch_en;
 
             for (int c = 0; c < CH; c++) begin
-                if (tcorr_valid && tcorr_channel == c[2:0]) begin
-                    last_tcorr[c] <= tcorr_data[7:0];
-                end
                 if (z_valid && z_last && !stall && current_chan == c[2:0]) begin
                     z_pending[c] <= 1'b0;
                 end
@@ -247,7 +260,6 @@ module sequencer #(
 
             // Admit or drop the head symbol
             if (admit) begin
-                count[head_chan] <= count_new;
                 prev_known[head_chan] <= 1'b1;
                 prev_index[head_chan] <= head_index;
                 slot[head_chan] <= slot[head_chan] + 2'd1;
@@ -255,22 +267,15 @@ module sequencer #(
                 step_d[head_chan] <= d_new;
                 restart_pending[head_chan] <= 1'b0;
                 z_pending[head_chan] <= job_new;
-                if (restart) begin
-                    last_tcorr[head_chan] <= '0;
-                end
             end else if (drop_start && head_enabled && head_index_bad) begin
-                count[head_chan] <= '0;
                 prev_known[head_chan] <= 1'b0;
                 step_age[head_chan] <= 3'd7;
-                last_tcorr[head_chan] <= '0;
             end
 
             // Restart after a symbol of the wrong length
             if (f_done && !f_ok) begin
-                count[flight[flight_last].chan] <= '0;
                 prev_known[flight[flight_last].chan] <= 1'b0;
                 step_age[flight[flight_last].chan] <= 3'd7;
-                last_tcorr[flight[flight_last].chan] <= '0;
                 z_pending[flight[flight_last].chan] <= 1'b0;
             end
 
@@ -459,14 +464,13 @@ module sequencer #(
         end
     end
 
-    // Events and status
+    // Input events
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ev_length_err <= '0;
             ev_index_err <= '0;
             ev_drop <= '0;
             ev_bad_channel <= 1'b0;
-            symbols_count <= '0;
         end else begin
             ev_length_err <= '0;
             ev_index_err <= '0;
@@ -481,17 +485,23 @@ module sequencer #(
             if (drop_start && head_known && !head_enabled) begin
                 ev_drop[head_chan] <= 1'b1;
             end
-            if (symbol_sent) begin
-                symbols_count <= symbols_count + 32'd1;
-            end
         end
     end
 
-    // Window status per channel
+    // Symbols sent, cleared through D like the counts
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            symbols_count <= '0;
+        end else if (symbol_sent) begin
+            symbols_count <= symbols_count + 32'd1;
+        end
+    end
+
+    // Window status per channel, cleared through D like the counts
     logic [5:0] spread_q [CH];
     logic [5:0] first_q [CH];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int c = 0; c < CH; c++) begin
                 spread_q[c] <= '0;

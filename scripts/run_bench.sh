@@ -17,7 +17,7 @@ TEXT
 }
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
 rtl=""

@@ -1,4 +1,4 @@
-# Unit benches and synthesis counts for carrier_store, demod_out and regs
+# Unit benches and synthesis counts for carrier_store, demod_in, demod_out and regs
 
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/infra
@@ -21,7 +21,7 @@ RUN_ARGS := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 .PHONY: all sim synth clean
 all: sim synth
 
-sim: $(foreach n,$(CHANNEL_COUNTS),carrier_store_$(n)) demod_out $(foreach n,$(CHANNEL_COUNTS),regs_$(n))
+sim: $(foreach n,$(CHANNEL_COUNTS),carrier_store_$(n)) demod_in demod_out $(foreach n,$(CHANNEL_COUNTS),regs_$(n))
 
 carrier_store_%:
 	@echo "== carrier_store_tb, $* channels"
@@ -31,6 +31,15 @@ carrier_store_%:
 		$(ROOT)/rtl/clock_gate.sv $(SRAM_MODELS) $(CELL_MODELS) > $(BUILD)/$@.build.log 2>&1 \
 		|| (tail -20 $(BUILD)/$@.build.log; false)
 	cd $(ROOT) && $(BUILD)/$@/Vcarrier_store_tb $(RUN_ARGS) | tee $(BUILD)/$@.log
+	@grep -qx "BENCH PASS" $(BUILD)/$@.log && ! grep -q "BENCH FAIL" $(BUILD)/$@.log
+
+demod_in:
+	@echo "== demod_in_tb"
+	@mkdir -p $(BUILD)
+	$(VERILATOR) --top-module demod_in_tb -Mdir $(BUILD)/$@ \
+		$(CURDIR)/demod_in_tb.sv $(ROOT)/rtl/demod_in.sv > $(BUILD)/$@.build.log 2>&1 \
+		|| (tail -20 $(BUILD)/$@.build.log; false)
+	cd $(ROOT) && $(BUILD)/$@/Vdemod_in_tb $(RUN_ARGS) | tee $(BUILD)/$@.log
 	@grep -qx "BENCH PASS" $(BUILD)/$@.log && ! grep -q "BENCH FAIL" $(BUILD)/$@.log
 
 demod_out:
@@ -58,4 +67,4 @@ synth:
 	@cat $(BUILD)/synth_counts.txt
 
 clean:
-	rm -rf $(BUILD)/carrier_store_* $(BUILD)/demod_out* $(BUILD)/regs_* $(BUILD)/synth*
+	rm -rf $(BUILD)/carrier_store_* $(BUILD)/demod_in* $(BUILD)/demod_out* $(BUILD)/regs_* $(BUILD)/synth*

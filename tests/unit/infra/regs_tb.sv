@@ -161,16 +161,17 @@ module regs_tb;
         return {13'd0, ch_cnt[3*c +: 3], 2'd0, ch_first[6*c +: 6], 2'd0, ch_spread[6*c +: 6]};
     endfunction
 
-    function automatic logic [31:0] read_model(input logic [11:0] addr);
+    // The core status reads 0 whenever rst_n is low, including the first cycle of a core reset
+    function automatic logic [31:0] read_model(input logic [11:0] addr, input logic core_running);
         logic [9:0] word;
         word = addr[11:2];
         if (word == A_ID[11:2]) return {16'h5044, 8'h01, 5'd0, 3'(NUM_CHANNELS)};
         if (word == A_CTRL[11:2]) return {27'd0, ref_ch_en};
         if (word == A_WINDOW[11:2]) return ref_window;
         if (word == A_EVENTS[11:2]) return events_word(ref_events);
-        if (word == A_SYMBOLS[11:2]) return symbols_count;
+        if (word == A_SYMBOLS[11:2]) return core_running ? symbols_count : 32'd0;
         for (int c = 0; c < NUM_CHANNELS; c++) begin
-            if (word == A_STATUS[11:2] + 10'(c)) return status_word(c);
+            if (word == A_STATUS[11:2] + 10'(c)) return core_running ? status_word(c) : 32'd0;
         end
         return 32'd0;
     endfunction
@@ -228,7 +229,7 @@ module regs_tb;
                 fail("bresp not OKAY");
             end
             if (s_axil_arvalid && s_axil_arready) begin
-                reads_due.push_back(read_model(s_axil_araddr));
+                reads_due.push_back(read_model(s_axil_araddr, rst_n_before));
             end
             if (s_axil_rvalid && s_axil_rready) begin
                 reads_checked++;
@@ -246,14 +247,17 @@ module regs_tb;
             end
         end
 
-        // Hold core events until a register edge takes them
+        // Hold core events until a register edge takes them. The hold clears at the first clk edge
+        // of a core reset, so a register edge that coincides with it still takes the held events.
         captured = 16'd0;
+        if (axil_edge && aresetn_before) begin
+            captured = ref_hold;
+        end
         if (!rst_n_before) begin
             ref_hold = 16'd0;
             ref_strobe = 5'd0;
         end else begin
             if (axil_edge && aresetn_before) begin
-                captured = ref_hold;
                 ref_hold = event_in;
             end else begin
                 ref_hold = ref_hold | event_in;
@@ -624,6 +628,32 @@ module regs_tb;
             axil_read(A_EVENTS);
             axil_read(A_WINDOW);
             axil_write(A_EVENTS, 32'hffffffff, 4'hf);
+        end
+
+        for (int phase = 0; phase < 2; phase++) begin
+            $display("regs_tb: event held and status read as rst_n falls, phase %0d", phase);
+            axil_write(A_EVENTS, 32'hffffffff, 4'hf);
+            settle();
+            align_core(1'(phase));
+            {ev_bad_channel, ev_drop, ev_index_err, ev_length_err} = 16'h0002 & all_events;
+            events_raised++;
+            fork
+                axil_read(A_SYMBOLS);
+                begin
+                    @(posedge clk);
+                    #1;
+                    {ev_bad_channel, ev_drop, ev_index_err, ev_length_err} = 16'd0;
+                    rst_n = 1'b0;
+                end
+            join
+            axil_read(A_STATUS);
+            axil_read(A_EVENTS);
+            repeat (2) wait_axil();
+            align_core(1'(phase));
+            rst_n = 1'b1;
+            settle();
+            axil_read(A_EVENTS);
+            axil_read(A_SYMBOLS);
         end
 
         $display("regs_tb: register reset alone in mid-traffic");
