@@ -988,23 +988,27 @@ at 3.5:1 is 3,414 by 975 um. The first estimate rounds this to a core of
 on every side for the pins, 3,420.00 by 987.84 um.
 
 The first full synthesis gives 1.21 mm2 of standard cells before scan,
-buffering and repair (see `Size`_). Scan flip-flops add about 0.16 mm2
-(10,725 flip-flops at 14.5 um2 more each), so at 53% the cells and macros
-alone need about (1.21 + 0.16 + 0.795)/0.53 = 4.1 mm2 of core, before the
-tree and repair. The first estimate is therefore too small. The sizes are
-being measured again, and this derivation is redone at RTL freeze from the
-routed figure of the first full pass. Until then the first estimate and the
-rows below stand.
+buffering and repair (see `Size`_), so the first estimate is too small. The
+outline is therefore derived from the first full pass (run 005 in
+``runs/``), which placed the RTL on a trial outline of 4,000 by 1,150 um and
+built the clock tree and repaired setup and hold. Its cells and macros then
+take 2.514 mm2, of which 1.720 mm2 are standard cells with scan, the tree,
+the repair buffers and 822 hold buffers. At 53% that needs 4.744 mm2 of core, which at
+3.5:1 is about 4,075 by 1,164 um. On the site and row grid the core is 8,560
+sites by 306 rows, 4,108.80 by 1,156.68 um (4.753 mm2, 52.9% at that area).
+The die adds 9.60 um on the west and east edges and 11.34 um (three rows) on
+the north and south edges for the pins, so it is 4,128.00 by 1,179.36 um
+(4.868 mm2, 3.50:1). The antenna diodes that routing adds are a few hundred
+um2. ``scripts/check_outline.tcl`` measures the routed design of each full
+run against 53% and 3.5:1.
 
 The north row sets the smallest width. All pins of every SRAM are on one
 784.48 um edge, so four buffers need 3,137.92 um. Two channels of 20 um (two
 halos of 10 um) separate the buffers of each pair. The 76 carrier-output
 pins at their pitch of 2.40 um (see `Pins`_) span 180.0 um, and with a halo
 on each side the gap needs 200.0 um. The north row therefore needs at least
-3,377.92 um of core width, which the first estimate meets with 21.92 um to
-spare. If the routed figure of the first full pass gives a core narrower
-than that, the outline is derived again in this document before any macro
-moves (design review, row R6). Five channels would need five buffers
+3,377.92 um of core width, which the derived core meets with 730.88 um to
+spare (design review, row R6). Five channels would need five buffers
 (3,922.40 um) and a 512x64 pilot store, and the rows would then be redrawn.
 
 Macro rows

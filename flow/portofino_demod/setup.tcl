@@ -7,8 +7,9 @@ set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
 
 # Floorplan
-set die_width 4000.0
-set die_height 1150.0
+# Outline for 53% utilization after the tree and repair, derived in the plan's Floorplan section
+set die_width 4128.0
+set die_height 1179.36
 set core_margin_x 9.6
 set core_margin_y 11.34
 set macro_halo 15.0
