@@ -29,7 +29,7 @@ signoff_only() {
 }
 
 step model python3 model/test_model.py
-step function signoff_only --only lock,design,bench,mutants --out build/signoff/ci
+step function signoff_only --only lock,design,bench,mutants,coverage --out build/signoff/ci
 step placement make ci-place
 step early make early
 step reset_domains_cases python3 scripts/check_reset_domains.py --case tests/cases/reset_domains_bad --case tests/cases/reset_domains_good --case tests/cases/reset_domains_untraced

@@ -35,3 +35,11 @@ reason = "the chains are stitched after global placement, so the synthesized net
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch, open on the low phase of the launching clock, holds shift data where a chain passes from the register clock to the core clock"
+
+[[coverage.exclude]]
+module = "phase_rom"
+reason = "a table of 1,024 derotation phases that model/gen_tables.py writes from the model; each symbol index selects only its own gain-reference entries, so a short bench reaches few of them, and model/test_model.py checks that the file equals a fresh generation"
+
+[[coverage.exclude]]
+module = "twiddle_rom"
+reason = "a twiddle table that model/gen_tables.py writes from the model; the bench reaches only the angles that its frames select, and model/test_model.py checks that the file equals a fresh generation"

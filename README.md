@@ -16,6 +16,10 @@ The block is **not signed off**. The layout stops at a placed database, and no w
 | utilization and outline | 53%, about 3.5:1 | 52% at placement in a 4,000 x 1,150 um trial outline (3.48:1); set from the routed design at RTL freeze | `runs/004_split_stages.rst` |
 | hold, port budgets, IR drop, power, DRC, LVS | see the requirements | not run yet (no routed database) | |
 
+## RTL freeze
+
+The RTL is frozen at commit 3f9a499. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. From the freeze on, CI also runs coverage.
+
 ## Tools
 
 The project needs these tools on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
@@ -26,7 +30,7 @@ The project needs these tools on the machine: the sign-off command `signoff` (th
 make ci
 ```
 
-It runs the model's self-test, `signoff run signoff/portofino_demod.toml --only lock,design,bench,mutants`, the flow through placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
+It runs the model's self-test, `signoff run signoff/portofino_demod.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its constraint, macro, supply and floorplan checks, `signoff run --early` on the placed database, and the reset-domain check with its bad cases. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make finish` build the flow stage by stage under `build/flow` (a stage runs again only when the content of its inputs changes); `scripts/run_bench.sh` runs the top-level testbench alone.
 
