@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 
-.PHONY: ci all synth floorplan pdn place global cts route finish views handoff eco picture ci-place check-floorplan test-check-floorplan early clean FORCE
+.PHONY: scan-shift reset-xcheck ci all synth floorplan pdn place global cts route finish views handoff eco picture ci-place check-floorplan test-check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -143,6 +143,16 @@ test-check-floorplan: $(BUILD)/4_place.odb
 # Constraints and taps on the placed block
 early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/early
+
+# Scan shift through every chain of the final netlist, then the same check on a broken copy
+scan-shift: $(BUILD)/7_finish.v
+	scripts/scan_shift.sh --netlist $< --out $(BUILD)/scan_shift
+	scripts/scan_shift.sh --netlist $< --self-test --out $(BUILD)/scan_shift_self_test
+
+# Four-state reset check on the RTL, then with one register held at X
+reset-xcheck:
+	scripts/reset_xcheck.sh --out build/reset_xcheck
+	scripts/reset_xcheck.sh --self-test --out build/reset_xcheck_self_test
 
 # Landing checks, the README's test command
 ci:

@@ -106,8 +106,21 @@ module demod_out (
         .gated_clk(port_clk)
     );
 
+    logic [73:0] port_beat;
+
+    assign port_beat = from_store ? entry[read_ptr] : push_beat;
+
     always_ff @(posedge port_clk) begin
-        {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= from_store ? entry[read_ptr] : push_beat;
+        {m_axis_tuser, m_axis_tdata} <= port_beat[72:0];
+    end
+
+    // Clear the last flag so that no control output is unknown after reset
+    always_ff @(posedge port_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axis_tlast <= 1'b0;
+        end else begin
+            m_axis_tlast <= port_beat[73];
+        end
     end
 
     // Almost full after this cycle's push and pop

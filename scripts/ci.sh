@@ -34,6 +34,7 @@ step placement make ci-place
 step early make early
 step reset_domains_cases python3 scripts/check_reset_domains.py --case tests/cases/reset_domains_bad --case tests/cases/reset_domains_good --case tests/cases/reset_domains_untraced
 step reset_domains python3 scripts/check_reset_domains.py
+step reset_xcheck make reset-xcheck
 
 echo "ci: open items are listed in signoff/pending"
 if [ $failed -gt 0 ]; then
