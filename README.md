@@ -18,7 +18,7 @@ The block is **not signed off**. The layout stops at a placed database, and no w
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f9a499. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. From the freeze on, CI also runs coverage.
+The RTL is frozen at commit 8092b03 (the last RTL change, made for the four-state reset check after an earlier freeze at 3f9a499). A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. From the freeze on, CI also runs coverage.
 
 ## Tools
 
