@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 
-.PHONY: scan-shift reset-xcheck ci all synth floorplan pdn place global cts route finish views handoff eco picture ci-place check-floorplan test-check-floorplan early clean FORCE
+.PHONY: signoff check-outline test-check-outline check-power test-check-power pin-table power-sources scan-shift reset-xcheck ci all synth floorplan pdn place global cts route finish views handoff eco picture ci-place check-floorplan test-check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -144,6 +144,10 @@ test-check-floorplan: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/early
 
+# Supply feed points for the IR analysis, from the grid of the current outline
+power-sources: $(BUILD)/3_pdn.odb
+	SOURCES_DB=$< SOURCES_OUT=signoff/$(DESIGN).power.toml $(OPENROAD) scripts/power_sources.tcl
+
 # Scan shift through every chain of the final netlist, then the same check on a broken copy
 scan-shift: $(BUILD)/7_finish.v
 	scripts/scan_shift.sh --netlist $< --out $(BUILD)/scan_shift
@@ -153,6 +157,47 @@ scan-shift: $(BUILD)/7_finish.v
 reset-xcheck:
 	scripts/reset_xcheck.sh --out build/reset_xcheck
 	scripts/reset_xcheck.sh --self-test --out build/reset_xcheck_self_test
+
+# Utilization, outline and carrier output gap of the finished block
+check-outline: $(BUILD)/7_finish.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_outline.tcl
+
+# The outline check must fail on a deliberately wrong case, with each expected message.
+test-check-outline: $(BUILD)/7_finish.odb
+	@if CHECK_DB=$< CHECK_CASE=tests/cases/outline_bad/case.tcl $(OPENROAD) scripts/check_outline.tcl > $(BUILD)/check_outline_bad.log 2>&1; then \
+	    echo "test-check-outline: the bad case passed"; exit 1; fi
+	@while read -r expected; do \
+	    grep -q -F -- "$$expected" $(BUILD)/check_outline_bad.log || { echo "test-check-outline: not reported: $$expected"; exit 1; }; \
+	    echo "test-check-outline: reported: $$expected"; \
+	done < tests/cases/outline_bad/expected.txt
+
+# Standard-cell power at idle, quarter rate and full load on the final netlist with its parasitics
+check-power: $(BUILD)/7_finish.v $(BUILD)/7_finish_slow.lib
+	POWER_BUILD=build/power scripts/check_power.sh --netlist $(BUILD)/7_finish.v --spef $(BUILD)/7_finish_slow.spef
+
+# The power check must fail on a deliberately wrong case; it reuses the runs of check-power.
+test-check-power:
+	@if POWER_BUILD=build/power scripts/check_power.sh --no-build --no-sim --case tests/cases/power_bad/case.sh > build/power/check_power_bad.log 2>&1; then \
+	    echo "test-check-power: the bad case passed"; exit 1; fi
+	@while read -r expected; do \
+	    grep -q -F -- "$$expected" build/power/check_power_bad.log || { echo "test-check-power: not reported: $$expected"; exit 1; }; \
+	    echo "test-check-power: reported: $$expected"; \
+	done < tests/cases/power_bad/expected.txt
+
+# Pin positions of the finished block, for the integration notes
+pin-table: $(BUILD)/7_finish.odb
+	PINS_DB=$< $(OPENROAD) scripts/pin_table.tcl | grep '^pins:'
+
+# Every result from a clean checkout: the layout, its views, the sign-off command and the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff: finish views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	for target in check-outline test-check-outline check-power test-check-power scan-shift reset-xcheck; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	python3 scripts/check_reset_domains.py || status=1; \
+	exit $$status
 
 # Landing checks, the README's test command
 ci:

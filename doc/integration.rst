@@ -2,15 +2,13 @@
 portofino-demod integration notes
 =================================
 
-portofino-demod is delivered as one hard macro of 3,420.00 by 987.84 um for
+portofino-demod is delivered as one hard macro of 4,128.00 by 1,179.36 um for
 IHP SG13G2. Its long south edge faces the front end and its long north edge
 the channel decoder. The register interface enters on the west edge and the
 scan ports on the east edge. Signals use Metal1 to Metal5, the supply pins
 are TopMetal1 stripes, and TopMetal2 is left to the chip. This document gives
-what you need to place and connect the block. The size is the first
-estimate. The synthesized design calls for a larger outline, which is fixed
-at RTL freeze together with the pin and stripe positions below. The
-behaviour at its ports is specified in *portofino-demod ports and
+what you need to place and connect the block. The outline was fixed at RTL
+freeze. The behaviour at its ports is specified in *portofino-demod ports and
 registers*, and the floorplan is derived in *portofino-demod
 specification*, section "Floorplan".
 
@@ -134,20 +132,22 @@ slow corner and 1.32 V at the fast corner). The SRAMs' array and periphery
 supplies are joined to it inside the block.
 
 The supply pins are the TopMetal1 stripes, which run north-south over the
-whole core, 5.0 um wide. VDD stripes lie at x = 35.28 + 100.8 i um and VSS
-stripes at x = 85.68 + 100.8 i um (die coordinates). You connect them from
+whole core, 3.0 um wide. VDD stripes are centred at x = 66.3 + 75.6 i um
+(i = 0 to 53) and VSS stripes at x = 28.5 + 75.6 i um (i = 0 to 54), in die
+coordinates. You connect them from
 TopMetal2 straps that run east-west across the block, through TopVia2 where
 a strap crosses a stripe of its net. Route nothing else over the block below
 TopMetal2.
 
 The block's static IR analysis feeds the grid only at those crossings, with
-the chip's straps taken at this pitch:
+the chip's straps taken at this pitch (``signoff/portofino_demod.power.toml``,
+written by ``make power-sources``):
 
 =====  =========================  ===============================
 Net    TopMetal2 straps           Position (die)
 =====  =========================  ===============================
-VDD    every 150 um               y = 75 + 150 i um, i = 0 to 6
-VSS    every 150 um               y = 150 + 150 i um, i = 0 to 5
+VDD    every 150 um               y = 75 + 150 i um, i = 0 to 7
+VSS    every 150 um               y = 150 + 150 i um, i = 0 to 6
 =====  =========================  ===============================
 
 Your straps must cross the block at this pitch or closer. The block holds

@@ -1,7 +1,10 @@
 # portofino_demod sign-off
 
-include = "signoff/portofino_demod.limits.toml"
+include = ["signoff/portofino_demod.limits.toml", "signoff/portofino_demod.power.toml"]
 design = "design.json"
+
+# The SoC derives s_axil_aclk from the core clock and delivers both edge-aligned.
+related_clocks = [["axil_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -43,3 +46,18 @@ reason = "a table of 1,024 derotation phases that model/gen_tables.py writes fro
 [[coverage.exclude]]
 module = "twiddle_rom"
 reason = "a twiddle table that model/gen_tables.py writes from the model; the bench reaches only the angles that its frames select, and model/test_model.py checks that the file equals a fresh generation"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access gets the OKAY response; the register map has no error response"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "reserved bits of every writable register; writes to them are ignored"
