@@ -2,6 +2,7 @@
 module demod_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        stall,
 
     input  logic [31:0] s_axis_tdata,
@@ -59,7 +60,17 @@ module demod_in (
     end
     assign head = fifo_data[read_ptr];
 
-    always_ff @(posedge clk) begin
+    // Clock the FIFO words only on a write, so that they stop between symbols
+    logic fifo_clk;
+
+    clock_gate u_gate_fifo (
+        .clk(clk),
+        .enable(push),
+        .scan_en(scan_en),
+        .gated_clk(fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
         if (push) begin
             fifo_data[write_ptr] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
         end

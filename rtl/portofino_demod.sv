@@ -197,6 +197,7 @@ module portofino_demod #(
     demod_in u_demod_in (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .stall(stall),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tuser(s_axis_tuser),
@@ -224,6 +225,7 @@ module portofino_demod #(
     ) u_sequencer (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .cfg_ch_en(cfg_ch_en),
         .restart_strobe(restart_strobe),
         .head_valid(head_valid),

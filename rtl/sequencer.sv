@@ -8,6 +8,7 @@ module sequencer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [4:0]  cfg_ch_en,
     input  logic [4:0]  restart_strobe,
@@ -290,17 +291,44 @@ module sequencer #(
 
     // Frames in flight
     logic bus_f_end;
+    logic flight_active;
+    logic flight_clk;
 
     assign bus_f_end = eo_valid && eo_last && (eo_kind == KIND_F) && !stall;
 
+    // Clock the table only while a frame is in flight or one is admitted
+    assign flight_active = flight[0].valid || flight[1].valid || flight[2].valid || flight[3].valid || admit;
+
+    clock_gate u_gate_flight (
+        .clk(clk),
+        .enable(flight_active),
+        .scan_en(scan_en),
+        .gated_clk(flight_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flight_write <= '0;
+            flight_bus <= '0;
+            flight_done <= '0;
+        end else begin
+            if (admit) begin
+                flight_write <= flight_write + 2'd1;
+            end
+            if (bus_f_end) begin
+                flight_bus <= flight_bus + 2'd1;
+            end
+            if (pilot_done) begin
+                flight_done <= flight_done + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge flight_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int entry = 0; entry < 4; entry++) begin
                 flight[entry] <= '0;
             end
-            flight_write <= '0;
-            flight_bus <= '0;
-            flight_done <= '0;
         end else begin
             for (int entry = 0; entry < 4; entry++) begin
                 if (flight[entry].valid && !stall && flight[entry].elapsed != 10'h3ff) begin
@@ -319,7 +347,6 @@ module sequencer #(
                 flight[flight_write].d <= d_new;
                 flight[flight_write].slot <= slot[head_chan] + 2'd1;
                 flight[flight_write].elapsed <= '0;
-                flight_write <= flight_write + 2'd1;
             end
 
             if (f_done && !f_ok) begin
@@ -327,13 +354,8 @@ module sequencer #(
                 flight[flight_last].job <= 1'b0;
             end
 
-            if (bus_f_end) begin
-                flight_bus <= flight_bus + 2'd1;
-            end
-
             if (pilot_done) begin
                 flight[flight_done].valid <= 1'b0;
-                flight_done <= flight_done + 2'd1;
             end
         end
     end
@@ -350,7 +372,17 @@ module sequencer #(
         slot: flight[flight_done].slot
     };
 
-    always_ff @(posedge clk) begin
+    // Clock the queue words only on a push
+    logic queue_clk;
+
+    clock_gate u_gate_queue (
+        .clk(clk),
+        .enable(queue_push),
+        .scan_en(scan_en),
+        .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         if (queue_push) begin
             queue[queue_write] <= queue_in;
         end

@@ -37,7 +37,7 @@ demod_in:
 	@echo "== demod_in_tb"
 	@mkdir -p $(BUILD)
 	$(VERILATOR) --top-module demod_in_tb -Mdir $(BUILD)/$@ \
-		$(CURDIR)/demod_in_tb.sv $(ROOT)/rtl/demod_in.sv > $(BUILD)/$@.build.log 2>&1 \
+		$(CURDIR)/demod_in_tb.sv $(ROOT)/rtl/demod_in.sv $(ROOT)/rtl/clock_gate.sv $(CELL_MODELS) > $(BUILD)/$@.build.log 2>&1 \
 		|| (tail -20 $(BUILD)/$@.build.log; false)
 	cd $(ROOT) && $(BUILD)/$@/Vdemod_in_tb $(RUN_ARGS) | tee $(BUILD)/$@.log
 	@grep -qx "BENCH PASS" $(BUILD)/$@.log && ! grep -q "BENCH FAIL" $(BUILD)/$@.log

@@ -30,6 +30,7 @@ module demod_in_tb;
     demod_in dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .stall(stall),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tuser(s_axis_tuser),

@@ -10,7 +10,7 @@ set sram_lib_256 $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V
 
 set units {
     carrier_store {rtl/carrier_store.sv rtl/sram_512x64.sv}
-    demod_in      {rtl/demod_in.sv}
+    demod_in      {rtl/demod_in.sv rtl/clock_gate.sv}
     demod_out     {rtl/demod_out.sv}
     regs          {rtl/regs.sv}
     sram_512x64   {rtl/sram_512x64.sv}
