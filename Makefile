@@ -33,7 +33,7 @@ place: $(BUILD)/4_place.odb picture
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/7_finish.gds
-eco: $(BUILD)/8_eco.odb
+eco: $(BUILD)/6_1_eco.odb
 
 # Stage inputs
 COMMON := flow/common.tcl $(BLOCK)/setup.tcl
@@ -45,8 +45,8 @@ global_inputs := $(COMMON) $(SDC) flow/place.tcl flow/scan.tcl $(BUILD)/3_pdn.od
 place_inputs := $(COMMON) $(SDC) flow/place_detail.tcl $(BUILD)/4_1_global.odb
 cts_inputs := $(COMMON) $(SDC) flow/cts.tcl $(BLOCK)/clock.tcl $(BUILD)/4_place.odb
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
-finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_route.odb
-eco_inputs := $(COMMON) $(SDC) flow/eco.tcl $(BLOCK)/eco.tcl $(BUILD)/7_finish.odb
+finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_1_eco.odb
+eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/wire_rc.tcl $(BUILD)/6_route.odb
 
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE
@@ -60,8 +60,8 @@ $(BUILD)/hash/global: $(BUILD)/3_pdn.odb
 $(BUILD)/hash/place: $(BUILD)/4_1_global.odb
 $(BUILD)/hash/cts: $(BUILD)/4_place.odb
 $(BUILD)/hash/route: $(BUILD)/5_cts.odb
-$(BUILD)/hash/finish: $(BUILD)/6_route.odb
-$(BUILD)/hash/eco: $(BUILD)/7_finish.odb
+$(BUILD)/hash/finish: $(BUILD)/6_1_eco.odb
+$(BUILD)/hash/eco: $(BUILD)/6_route.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
@@ -103,8 +103,9 @@ handoff: finish views
 $(BUILD)/7_finish_%.lib: $(BUILD)/7_finish.odb flow/views.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/7_views_$*.log 2>&1 || { tail -20 $(BUILD)/7_views_$*.log; exit 1; }
 
-$(BUILD)/8_eco.odb: $(BUILD)/hash/eco
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/8_eco.log 2>&1 || { tail -20 $(BUILD)/8_eco.log; exit 1; }
+$(BUILD)/6_1_eco.odb: $(BUILD)/hash/eco
+	EXTRACT_DB=$(BUILD)/6_route.odb EXTRACT_SPEF=$(BUILD)/6_route.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/6_route_extract.log 2>&1 || { tail -20 $(BUILD)/6_route_extract.log; exit 1; }
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/6_1_eco.log 2>&1 || { tail -20 $(BUILD)/6_1_eco.log; exit 1; }
 
 # Layout picture of the placed block
 picture: $(BUILD)/4_place.png

@@ -1104,22 +1104,25 @@ gives 50%.
 Pins
 ~~~~
 
-Signals route on Metal1 to Metal5. North and south pins are on Metal4 at a
-pitch of 2.40 um (five tracks), and west and east pins on Metal3 at 2.52 um
-(six tracks). The sides, order and positions are given in
-*portofino-demod integration notes*, section "Pins".
+Signals route on Metal1 to Metal5. North and south pins are on Metal2 and
+west and east pins on Metal3, at least three tracks apart (1.44 um and
+1.26 um). The pin placer puts them inside each edge's region, clear of the
+macros and their halos, where the wires to their registers are shortest, so
+the order within an edge follows the logic. ``make pin-table`` lists every
+pin's position in the finished block, and *portofino-demod integration
+notes*, section "Pins", gives the spans and the order.
 
-========  ====================================================  =====  ========
-Edge      Ports                                                 Pins   Span
-========  ====================================================  =====  ========
-north     ``m_axis_*``                                          76     180.0 um
-south     ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``         74     175.2 um
-west      ``s_axil_*``                                          108    269.6 um
-east      ``scan_en``, ``scan_in``, ``scan_out``                17     40.3 um
-========  ====================================================  =====  ========
+========  ====================================================  =====
+Edge      Ports                                                 Pins
+========  ====================================================  =====
+north     ``m_axis_*``                                          76
+south     ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``         74
+west      ``s_axil_*``                                          108
+east      ``scan_en``, ``scan_in``, ``scan_out``                17
+========  ====================================================  =====
 
-Each north and south span fits between the halos of its gap (201.92 um), and
-the west span fits the logic band.
+At the minimum spacing the north pins span 108 um and the south pins 105 um,
+well inside the gaps between the halos (920 um north, 890 um south).
 
 
 Power grid
@@ -1140,25 +1143,25 @@ VDDARRAY! join VDD, and VSS! joins VSS.
      - rails on every row edge, 0.44 um wide, following the cells' own rails
    * - Metal5
      - east-west
-     - stripes across the logic band, 2.0 um wide, VDD and VSS alternating,
-       each net every 75.6 um (20 rows), and straps over every SRAM, 4.0 um
-       wide, each net every 15.12 um (4 rows)
+     - straps over every SRAM, 2.0 um wide, VDD and VSS alternating every
+       15 um
    * - TopMetal1
      - north-south
-     - stripes over the whole core, 5.0 um wide, VDD at x = 25.2 +
-       100.8 i um and VSS at x = 75.6 + 100.8 i um (core coordinates), which
-       are the block's supply pins
+     - stripes over the whole core, 3.0 um wide, each net every 75.6 um,
+       which are the block's supply pins (positions in *portofino-demod
+       integration notes*, section "Power")
    * - TopMetal2
      - none
      - left to the chip
 
-Via stacks join every TopMetal1 stripe to each Metal1 rail and Metal5 stripe
-of its net that it crosses. The SRAM pins run north-south on Metal4, VSS! at
+Via stacks join every TopMetal1 stripe to each Metal1 rail and SRAM strap of
+its net that it crosses. The logic band has no Metal5 stripes. Stripes there
+would cover the via stacks from the rails to TopMetal1, which the grid
+generator then drops (PDN-0179), so Metal5 is left to signals over the logic
+and the rails reach TopMetal1 directly every 75.6 um. The SRAM pins run north-south on Metal4, VSS! at
 full height, VDDARRAY! over the array, and VDD! in a band of 38.8 um at the
-pin edge. The 15.12 um strap pitch puts at least one VDD strap across each
-band, including the 18.9 um array band of the 64x64, and each strap crosses
-all 68 pins of its net. The Metal5 stripes take about 7% of the Metal5 tracks
-in the logic band.
+pin edge. The 15 um strap pitch puts at least one VDD strap across each band,
+including the 18.9 um array band of the 64x64.
 
 The limit is a static drop of 3% per rail. The chip feeds the grid only where
 its TopMetal2 straps cross the TopMetal1 stripes, at the pitch given in
@@ -1167,7 +1170,7 @@ exactly those points. For sizing, the plan takes about 70 mW at full load
 (about 50 mW of standard cells, most of it the Liberty clock energy of the
 7,600 flip-flops first estimated, and the SRAM estimate above), 58 mA at 1.2 V
 or about 18 mA per mm2 of core. At that density a Metal1 rail between two
-stripes 100.8 um apart drops well under 1 mV, and a TopMetal1 stripe between
+stripes 75.6 um apart drops well under 1 mV, and a TopMetal1 stripe between
 two feeds drops less than 0.1 mV. The via stacks (20 ohm a cut on Via1 to
 Via4) dominate, and the whole drop is estimated at well below 1%. The DC
 current limits (0.4 mA per cut on Via1 to Via4, 15 mA per um on TopMetal1)

@@ -1,21 +1,21 @@
 # ECO round
 
 source flow/common.tcl
-read_db $build/7_finish.odb
+read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Parasitics from the routed wires
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/8_eco_start.spef
-read_spef $build/8_eco_start.spef
-report_stage 8_eco_start
+# Estimate wires with layer values that match the kit's extraction rules.
+# The technology LEF's values, which the earlier stages use, read the routed block's worst path at -0.15 ns
+# where extraction gives -1.48 ns. Repair on the extracted SPEF itself crashed in rebuffering (RSZ-0075, then a segfault).
+source flow/$design/wire_rc.tcl
 
 # Open the routing for edits
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
+report_stage 6_1_eco_start
 
 # Block edits, which list the nets they touched in eco_nets
 set eco_nets {}
@@ -28,11 +28,23 @@ foreach net [lsort -unique $eco_nets] {
 puts "eco: [llength [lsort -unique $eco_nets]] nets to route again"
 
 # Route the touched nets
-global_route -end_incremental
-detailed_route -output_drc $reports/8_eco_drc.rpt
+# A few cells that the repair added can crowd their tiles. Let the detailed router settle what is left there.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_1_eco_congestion.rpt
+set_thread_count $route_threads
+detailed_route -output_drc $reports/6_1_eco_drc.rpt
+
+# Repair antennas that the new routes broke, then route the diodes in
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route -output_drc $reports/6_1_eco_drc.rpt
+}
+check_antennas -report_file $reports/6_1_eco_antenna.rpt
 filler_placement $fill_cells
 global_connect
-estimate_parasitics -global_routing
-report_stage 8_eco
+save_stage 6_1_eco
 
-save_stage 8_eco
+# Time the result on its own extracted wires, after the database is written
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+report_stage 6_1_eco

@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/6_congestion.rpt
+global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 6_1_global_route
 
@@ -24,6 +24,7 @@ check_placement
 filler_placement $fill_cells
 global_connect
 
+set_thread_count $route_threads
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 
 # Repair the antennas that the detailed routes left, then route the diodes in

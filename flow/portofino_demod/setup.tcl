@@ -46,7 +46,14 @@ set lockup_cell sg13g2_dllrq_1
 set setup_margin 0.05
 set hold_margin 0.05
 
+# ECO repair on routed wires
+# The flow extracts at nominal RC, and sign-off at maximum RC for setup and minimum RC for hold, about 11% apart.
+set eco_setup_margin 0.2
+set eco_hold_margin 0.08
+
 # Routing
+# Detailed routing takes most of a run, so it gets eight threads, pinned like the rest for repeatable results.
+set route_threads 8
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
