@@ -1000,7 +1000,9 @@ The die adds 9.60 um on the west and east edges and 11.34 um (three rows) on
 the north and south edges for the pins, so it is 4,128.00 by 1,179.36 um
 (4.868 mm2, 3.50:1). The antenna diodes that routing adds are a few hundred
 um2. ``scripts/check_outline.tcl`` measures the routed design of each full
-run against 53% and 3.5:1.
+run against 53% and 3.5:1. Run 007, routed on this outline with the smaller
+clock buffers, measures 52.2% (1.686 mm2 of standard cells and 0.795 mm2 of
+SRAM in 4.753 mm2 of core).
 
 The north row sets the smallest width. All pins of every SRAM are on one
 784.48 um edge, so four buffers need 3,137.92 um. Two channels of 20 um (two

@@ -33,12 +33,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 set_thread_count $route_threads
 detailed_route -output_drc $reports/6_1_eco_drc.rpt
 
-# Repair antennas that the new routes broke, then route the diodes in
-if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    detailed_route -output_drc $reports/6_1_eco_drc.rpt
-}
+# Report the antennas that the new routes broke.
+# A repair round here left the router's guides congested in run 008 (DRT-0352), so what remains is listed.
 check_antennas -report_file $reports/6_1_eco_antenna.rpt
 filler_placement $fill_cells
 global_connect

@@ -55,3 +55,39 @@ run did not reach.
      - \-
      - \-
      - 52% of a 4,000 x 1,150 um die, 75,174 cells
+   * - `005 <005_first_full_pass.rst>`_
+     - 5440517
+     - global routing, detailed routing stopped
+     - -0.37
+     - -13.4
+     - \-
+     - \-
+     - \-
+     - 56% of a 4,000 x 1,150 um die after the tree
+   * - `006 <006_derived_outline.rst>`_
+     - 8092b03
+     - global routing, detailed routing stopped
+     - -0.41
+     - -5.6
+     - \-
+     - 0
+     - \-
+     - 53% of a 4,128.00 x 1,179.36 um die after the tree
+   * - `007 <007_small_clock_buffers.rst>`_
+     - 8092b03
+     - GDS without ECO, whole sign-off run
+     - -1.83
+     - -366.3
+     - met in func
+     - 0
+     - 0
+     - 52.2% of a 4,128.00 x 1,179.36 um die, routed
+   * - `008 <008_gated_storage.rst>`_
+     - 8d0c5d9
+     - detailed routing, ECO round stopped (DRT-0352)
+     - -2.65
+     - -235.8
+     - \-
+     - 0
+     - 0
+     - routed, 4,128.00 x 1,179.36 um die

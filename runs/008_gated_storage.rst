@@ -1,0 +1,59 @@
+Gated storage and the first ECO round
+=====================================
+
+Commit 8d0c5d9 put the input FIFO words, the job queue and the flight table
+behind clock gates, 552 of the 959 flip-flops that run 007 left on the
+ungated core clock. The run went from synthesis to routing with the flow of
+commit e54b64b, and then through the first full ECO round.
+
+::
+
+   synth: 75843 cells, 11516 flip-flops, 161 clock gates, 7 SRAMs
+   [INFO RSZ-0032] Inserted 1135 hold buffers.
+   5_cts: WNS 0.000 ns, TNS 0.000 ns (slow corner, func)
+   power: idle 9.033 mW 10.8%, quarter scaled 28.954 mW 34.6%, workload 83.764 mW
+   Metal2 40.65%  Metal3 47.98%  Metal4 7.32%  Metal5 17.83%  overflow 0
+   6_1_global_route: WNS -0.418 ns, TNS -19.621 ns (slow corner, func)
+   6_route: WNS -0.180 ns, TNS -2.714 ns (slow corner, func)
+   6_route_extracted wns_ns=-2.652 tns_ns=-235.815
+   6_1_eco_start: WNS -1.965 ns, TNS -710.873 ns (slow corner, func)
+       final |  1253 resized | 1224 inserted |  -0.646 |  -216.0 |  398 endpoints
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0015] Inserted 15 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+.. list-table:: Idle power on the tree database (typical corner, placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - run 007
+     - this run
+   * - idle, standard cells
+     - 13.65 mW
+     - 9.03 mW
+   * - full load, standard cells
+     - 85.75 mW
+     - 83.76 mW
+   * - idle against full load
+     - 15.9%
+     - 10.8%
+   * - quarter rate against full load
+     - 38.1%
+     - 34.6%
+
+The gates bring idle power well inside its limit. Extraction reads the routed
+block at -2.65 ns. The worst path starts at the engine's output position
+register, whose single-strength flip-flop drives a long net through a hold
+delay cell that the tree stage inserted (2.2 ns), into the pilot unit's
+phase register. The ECO round, with wires estimated from the correlated layer
+values, repaired 1,253 cells up and inserted 1,224 buffers and reached
+-0.65 ns on its own estimate, which reads about 0.5 ns worse than
+extraction. Its detailed routing converged to no violation, but the antenna
+round that followed inserted 15 diodes and the next routing stopped on
+congested guides, so the round saved no database. The ECO stage now saves
+after the first routing and lists the remaining antennas instead.
+
+For the power and sign-off figures of this RTL the routed database was
+finished without the ECO. Not done in this run: a completed ECO, and the
+electrical repair (placement buffers over their slew and capacitance limits,
+clock-tree nets of fanout 32) that run 007's sign-off asked for.

@@ -2,27 +2,39 @@
 
 portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It takes synchronized DRM robustness mode E symbols of 256 samples from four tuner channels, transforms each symbol to carriers with a radix-2^2 delay-feedback FFT, estimates the channel from the gain references in the FFT domain (time interpolation, a 64-point inverse transform, windowing and a zero-padded forward transform), and delivers equalized carriers with channel state information. It also returns a fine-timing correction to the front end. The block is one hard macro in IHP SG13G2 at 120 MHz with seven single-port SRAMs.
 
-![Placed layout](runs/placed.png)
+![Routed layout, run 007](runs/007_routed.png)
 
-The block is **not signed off**. The layout stops at a placed database, and no whole `signoff` run has been made yet; every open item is listed in `signoff/pending` with its figure.
+The block is **not signed off**. The first whole `signoff` run was made on run 007, routed to GDS from the RTL before the storage clock gates of commit 8d0c5d9 and without the post-route ECO. Placement, macros' legality, the grid, routing, LVS, equivalence, structure, crossings, constraints and exceptions pass there; setup timing, slew, capacitance and clock fanout, one antenna, idle power and one mutant do not. Run 008 (the frozen RTL with the ECO) was being finished when this was written. Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns (120 MHz), setup at 1.08 V, 125 C with 5% OCV | worst setup slack -0.12 ns (TNS -0.30 ns) after detailed placement, within 5% of the period; no clock tree or routing judged yet | `runs/004_split_stages.rst`, commit 2536216 |
-| symbol rate | at most 640 cycles per channel symbol | 611 cycles, four channels (workload run) and three channels (three_channels run) | top-level bench, commit 2536216 |
-| latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | top-level bench, commit 2536216 |
-| testbench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass, mutants pass | `signoff run --only lock,design,bench,mutants`, commit 2536216 |
-| size | about 32,000 cells and seven SRAMs | 75,174 cells, 11,520 flip-flops and seven SRAMs after synthesis | `runs/001_first_synthesis.rst`, `runs/004_split_stages.rst` |
-| utilization and outline | 53%, about 3.5:1 | 52% at placement in a 4,000 x 1,150 um trial outline (3.48:1); set from the routed design at RTL freeze | `runs/004_split_stages.rst` |
-| hold, port budgets, IR drop, power, DRC, LVS | see the requirements | not run yet (no routed database) | |
+| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | -1.83 ns, 620 of 23,738 endpoints (input FIFO head to the channel state), no ECO | sign-off, run 007 |
+| recovery | not negative | -0.34 ns, 20 endpoints of the `rst_n` tree | sign-off, run 007 |
+| hold | not negative at slow, typical and fast, 50 ps | met in func at every corner; shift-mode outputs of the register port -1.17 ns, since re-budgeted (commit e54b64b) | sign-off, run 007 |
+| port budgets and clocks | 3.3 ns and 9.0 ns, registers within 300 ps of the mean | met in func; shift port skew 1.77 ns (same cause as the shift hold) | sign-off, run 007 |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 609 pins over slew, 115 over capacitance, 10 clock-tree nets at fanout 32 | sign-off, run 007 |
+| symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | bench, commit 8d0c5d9 |
+| latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | bench, commit 8d0c5d9 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass; 99.9% lines, 99.7% branches; 25 of 30 (miss) and control draw met | sign-off, commit 8d0c5d9 |
+| size | about 32,000 cells and seven SRAMs | 75,843 cells, 11,516 flip-flops, 161 clock gates and seven SRAMs after synthesis | run 008 |
+| utilization and outline | 53%, about 3.5:1 | 52.2% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `scripts/check_outline.tcl`, run 007 |
+| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | run 007 (extracted): idle 15.7% (miss), quarter 37.9% of 91.0 mW; run 008 (placement parasitics): idle 10.8%, quarter 34.6% of 83.8 mW | `scripts/check_power.sh` |
+| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, every chain shifts | `scripts/scan_shift.sh`, run 007 |
+| four-state reset | no control output unknown after reset | none, after both resets and each alone | `scripts/reset_xcheck.sh`, commit 8d0c5d9 |
+| reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, commit 8d0c5d9 |
+| IR drop, DRC | 3% per rail; the kit's deck | not judged yet: the deck was still running when this was written | sign-off, run 007 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 8092b03 (the last RTL change, made for the four-state reset check after an earlier freeze at 3f9a499). A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. From the freeze on, CI also runs coverage.
+The RTL is frozen at commit 8d0c5d9. It was first frozen at 3f9a499; 8092b03 then cleared `m_axis_tlast` on reset for the four-state reset check, and 8d0c5d9 gated the input FIFO, job queue and flight table for the idle power limit. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. From the freeze on, CI also runs coverage.
 
 ## Tools
 
 The project needs these tools on the machine: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
+
+## Sign-off
+
+`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, the ECO round and the finished views), runs `signoff run signoff/portofino_demod.toml` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make scan-shift`, `make reset-xcheck` and the reset-domain check, each with its bad case. It takes several hours and runs outside CI.
 
 ## Test command
 
