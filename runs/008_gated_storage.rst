@@ -54,6 +54,9 @@ congested guides, so the round saved no database. The ECO stage now saves
 after the first routing and lists the remaining antennas instead.
 
 For the power and sign-off figures of this RTL the routed database was
-finished without the ECO. Not done in this run: a completed ECO, and the
+finished without the ECO. On it, with extracted parasitics at the typical
+corner, the power check gives 9.56 mW at idle and 30.71 mW at a quarter of
+the symbol rate (scaled to 2,560 cycles a symbol) against 88.95 mW at full
+load: 10.8% and 34.5%, inside both limits. Not done in this run: a completed ECO, and the
 electrical repair (placement buffers over their slew and capacitance limits,
 clock-tree nets of fanout 32) that run 007's sign-off asked for.

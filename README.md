@@ -4,7 +4,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 ![Routed layout, run 007](runs/007_routed.png)
 
-The block is **not signed off**. The first whole `signoff` run was made on run 007, routed to GDS from the RTL before the storage clock gates of commit 8d0c5d9 and without the post-route ECO. Placement, macros' legality, the grid, routing, LVS, equivalence, structure, crossings, constraints and exceptions pass there; setup timing, slew, capacitance and clock fanout, one antenna, idle power and one mutant do not. Run 008 (the frozen RTL with the ECO) was being finished when this was written. Every open item is listed in `signoff/pending` with its figure.
+The block is **not signed off**. The first whole `signoff` run was made on run 007, routed to GDS from the RTL before the storage clock gates of commit 8d0c5d9 and without the post-route ECO. Placement, the grid, routing, LVS, power, equivalence, structure, crossings, constraints and exceptions pass there; setup timing, slew, capacitance and clock fanout, one antenna and one mutant do not. Run 008, with the storage clock gates of the frozen RTL, meets both power limits on its routed database. Run 008's ECO round repaired setup but stopped on congested guides before saving (runs/008_gated_storage.rst). Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,11 +18,11 @@ The block is **not signed off**. The first whole `signoff` run was made on run 0
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass; 99.9% lines, 99.7% branches; 25 of 30 (miss) and control draw met | sign-off, commit 8d0c5d9 |
 | size | about 32,000 cells and seven SRAMs | 75,843 cells, 11,516 flip-flops, 161 clock gates and seven SRAMs after synthesis | run 008 |
 | utilization and outline | 53%, about 3.5:1 | 52.2% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `scripts/check_outline.tcl`, run 007 |
-| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | run 007 (extracted): idle 15.7% (miss), quarter 37.9% of 91.0 mW; run 008 (placement parasitics): idle 10.8%, quarter 34.6% of 83.8 mW | `scripts/check_power.sh` |
+| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 9.56 mW, 10.8%; quarter rate 30.7 mW, 34.5% of 88.95 mW at full load (typical corner, extracted, routed without the ECO); run 007 before the storage gates: idle 15.7% | `scripts/check_power.sh`, run 008 |
 | scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, every chain shifts | `scripts/scan_shift.sh`, run 007 |
 | four-state reset | no control output unknown after reset | none, after both resets and each alone | `scripts/reset_xcheck.sh`, commit 8d0c5d9 |
 | reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, commit 8d0c5d9 |
-| IR drop, DRC | 3% per rail; the kit's deck | not judged yet: the deck was still running when this was written | sign-off, run 007 |
+| IR drop, DRC, gate simulation, RTL match | 3% per rail; the kit's deck; bench on the netlists; proof against the RTL | not judged yet: the whole run was still in the DRC decks and the IR analysis when this was written | sign-off, run 007 |
 
 ## RTL freeze
 
