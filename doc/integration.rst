@@ -17,51 +17,21 @@ Pins
 ----
 
 Every signal pin lies on the die edge, and none lies above an SRAM. North and
-south pins sit in the gap between the SRAMs at the middle of the edge, and
-west and east pins are centred on the logic band between the SRAM rows.
-Positions are snapped to the routing tracks of their layer.
+south pins sit in the gap between the SRAMs, and west and east pins on the
+logic band between the SRAM rows. Positions are snapped to the routing
+tracks of their layer, at least three tracks apart. The pin placer orders
+the pins within each edge by the length of their wires, so the bits of a bus
+are not in order. ``doc/pins.txt`` lists every pin's position, as the
+finished block of run 008 has it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 9 10 12 18 51
-
-   * - Edge
-     - Layer
-     - Pitch
-     - Centre (die)
-     - Order
-   * - north
-     - Metal4
-     - 2.40 um
-     - x = 1,710.00 um
-     - west to east: ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tuser[0]`` to
-       ``[8]``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-       (76 pins)
-   * - south
-     - Metal4
-     - 2.40 um
-     - x = 1,710.00 um
-     - west to east: ``s_axis_tdata[0]`` to ``[31]``, ``s_axis_tuser[0]`` to
-       ``[16]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``,
-       ``clk``, ``rst_n``, ``tcorr_valid``, ``tcorr_channel[0]`` to ``[2]``,
-       ``tcorr_data[0]`` to ``[15]`` (74 pins)
-   * - west
-     - Metal3
-     - 2.52 um
-     - y = 457.64 um
-     - south to north: ``s_axil_aclk``, ``s_axil_aresetn``, then
-       ``s_axil_awaddr[0]`` to ``[11]``, ``awvalid``, ``awready``,
-       ``wdata[0]`` to ``[31]``, ``wstrb[0]`` to ``[3]``, ``wvalid``,
-       ``wready``, ``bresp[0]`` and ``[1]``, ``bvalid``, ``bready``,
-       ``araddr[0]`` to ``[11]``, ``arvalid``, ``arready``, ``rdata[0]`` to
-       ``[31]``, ``rresp[0]`` and ``[1]``, ``rvalid``, ``rready``, all with
-       the prefix ``s_axil_`` (108 pins)
-   * - east
-     - Metal3
-     - 2.52 um
-     - y = 457.64 um
-     - south to north: ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]``
-       in pairs for i = 0 to 7 (17 pins)
+=========  ========  ======  =============================  ==============================================
+Edge       Layer     Pins    Span (die)                     Ports
+=========  ========  ======  =============================  ==============================================
+north      Metal2    76      x = 2,415.36 to 2,523.36 um    ``m_axis_*``
+south      Metal2    74      x = 1,619.04 to 1,724.16 um    ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``
+west       Metal3    108     y = 160.44 to 946.68 um        ``s_axil_*``
+east       Metal3    17      y = 106.26 to 272.58 um        ``scan_en``, ``scan_in``, ``scan_out``
+=========  ========  ======  =============================  ==============================================
 
 This order is proposed to the front end and the channel decoder, and it is
 frozen once both have confirmed it.
