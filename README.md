@@ -4,7 +4,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 ![Routed layout, run 007](runs/007_routed.png)
 
-The block is **not signed off**. The first whole `signoff` run was made on run 007, routed to GDS from the RTL before the storage clock gates of commit 8d0c5d9 and without the post-route ECO. Placement, the grid, routing, LVS, power, equivalence, structure, crossings, constraints and exceptions pass there; setup timing, slew, capacitance and clock fanout, one antenna and one mutant do not. Run 008, with the storage clock gates of the frozen RTL, meets both power limits on its routed database. Run 008's ECO round repaired setup but stopped on congested guides before saving (runs/008_gated_storage.rst). Every open item is listed in `signoff/pending` with its figure.
+The block is **not signed off**. The first whole `signoff` run was made on run 007, routed to GDS from the RTL before the storage clock gates of commit 8d0c5d9 and without the post-route ECO. Placement, macros, the grid, routing, LVS, power, equivalence, structure, crossings, constraints and exceptions pass there; setup timing, slew, capacitance and clock fanout, one antenna and one mutant do not. Run 008, with the storage clock gates of the frozen RTL, meets both power limits on its routed database. Run 008's ECO round repaired setup but stopped on congested guides before saving (runs/008_gated_storage.rst). Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
