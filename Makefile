@@ -36,7 +36,7 @@ finish: $(BUILD)/7_finish.gds
 eco: $(BUILD)/6_1_eco.odb
 
 # Stage inputs
-COMMON := flow/common.tcl $(BLOCK)/setup.tcl
+COMMON := flow/common.tcl $(BLOCK)/setup.tcl $(BLOCK)/wire_rc.tcl
 SDC := constraints/func.sdc
 synth_inputs := flow/synth.tcl $(RTL_FILES)
 floorplan_inputs := $(COMMON) flow/floorplan.tcl $(BLOCK)/floorplan.tcl $(BUILD)/1_synth.v
@@ -46,7 +46,7 @@ place_inputs := $(COMMON) $(SDC) flow/place_detail.tcl $(BUILD)/4_1_global.odb
 cts_inputs := $(COMMON) $(SDC) flow/cts.tcl $(BLOCK)/clock.tcl $(BUILD)/4_place.odb
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
 finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_1_eco.odb
-eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/wire_rc.tcl $(BUILD)/6_route.odb
+eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
 
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE

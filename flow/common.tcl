@@ -36,9 +36,12 @@ proc read_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# Estimate wires with layer values that match the kit's extraction rules in every stage.
+# The technology LEF's values read run 007's routed worst path 1.3 ns better than extraction,
+# so placement and tree repair left paths and placement buffers that failed once extracted.
 proc set_parasitics {} {
-    set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    global design
+    source flow/$design/wire_rc.tcl
 }
 
 # Write a stage's database under its final name only once it is complete.
@@ -60,4 +63,65 @@ proc report_stage {label} {
     set summary [open $reports/$label.summary.txt w]
     puts $summary "$label wns_ns=$wns tns_ns=$tns"
     close $summary
+}
+
+# repair_timing can string dozens of rebuffer cells in series on one net and then fail on the path that they slow:
+# run 009's tree stage left 39 sg13g2_buf_1 within 26 um (4 ns) on an FFT multiplier path.
+# Remove every series chain of at least min_length such cells; the next repair then starts from the plain net.
+proc rebuffer_successor {inst} {
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} { return "" }
+    set net [$out getNet]
+    if {[llength [$net getBTerms]]} { return "" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set next [lindex $loads 0]
+    if {![string match rebuffer* [$next getName]]} { return "" }
+    return $next
+}
+
+proc remove_rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set names {}
+    set chains 0
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        # Start only at the head of a chain
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set head 1
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] && [rebuffer_successor [$iterm getInst]] eq $inst} {
+                set head 0
+            }
+        }
+        if {!$head} continue
+        set chain [list $inst]
+        set next [rebuffer_successor $inst]
+        while {$next ne "" && [llength $chain] < 10000} {
+            lappend chain $next
+            set next [rebuffer_successor $next]
+        }
+        if {[llength $chain] >= $min_length} {
+            incr chains
+            foreach member $chain { lappend names [$member getName] }
+        }
+    }
+    puts "rebuffer chains: $chains of at least $min_length cells, [llength $names] cells removed"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}
+
+# Setup repair, then the same again once any rebuffer chain is removed
+proc repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100
+    if {[remove_rebuffer_chains 4]} {
+        repair_timing -setup -setup_margin $margin -repair_tns 100
+        remove_rebuffer_chains 4
+    }
 }

@@ -14,8 +14,9 @@ read_constraints
 estimate_parasitics -placement
 report_stage 5_1_tree
 
-# Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Repair slew and load on the nets that the tree moved, then setup, then hold at both corners
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -6,10 +6,9 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Estimate wires with layer values that match the kit's extraction rules.
-# The technology LEF's values, which the earlier stages use, read the routed block's worst path at -0.15 ns
-# where extraction gives -1.48 ns. Repair on the extracted SPEF itself crashed in rebuffering (RSZ-0075, then a segfault).
-source flow/$design/wire_rc.tcl
+# Estimate wires with the correlated layer values, as every stage does.
+# Repair on the extracted SPEF itself crashed in rebuffering (RSZ-0075, then a segfault).
+set_parasitics
 
 # Open the routing for edits
 remove_fillers

@@ -8,7 +8,7 @@ set_parasitics
 # Buffer the ports and repair slew, load and fanout
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 global_connect

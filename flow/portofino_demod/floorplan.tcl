@@ -140,4 +140,18 @@ foreach {edge patterns} $pin_edges {
     puts "pins [dict get $regions $edge]: [llength $names]"
     set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
 }
+
+# Keep each bus together and in bit order along its edge, so that the neighbours' pin order is fixed
+set buses [dict create]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[regexp {^(.+)\[([0-9]+)\]$} $name -> base bit]} {
+        dict lappend buses $base [list $bit $name]
+    }
+}
+foreach base [lsort [dict keys $buses]] {
+    set bits [lmap entry [lsort -integer -index 0 [dict get $buses $base]] {lindex $entry 1}]
+    puts "pin group $base: [llength $bits] bits in order"
+    set_io_pin_constraint -group -order -pin_names $bits
+}
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks

@@ -43,7 +43,10 @@ set scan_chains 8
 set lockup_cell sg13g2_dllrq_1
 
 # Repair
-set setup_margin 0.05
+# Sign-off reads slew and load at maximum RC, 12% over the extraction rules' nominal values: keep 20% in hand.
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.1
 set hold_margin 0.05
 
 # ECO repair on routed wires
