@@ -118,10 +118,10 @@ proc remove_rebuffer_chains {min_length} {
 }
 
 # Setup repair, then the same again once any rebuffer chain is removed
-proc repair_setup {margin} {
-    repair_timing -setup -setup_margin $margin -repair_tns 100
+proc repair_setup {margin args} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args
     if {[remove_rebuffer_chains 4]} {
-        repair_timing -setup -setup_margin $margin -repair_tns 100
+        repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args
         remove_rebuffer_chains 4
     }
 }

@@ -6,15 +6,17 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Estimate wires with the correlated layer values, as every stage does.
-# Repair on the extracted SPEF itself crashed in rebuffering (RSZ-0075, then a segfault).
+# Time the routed block on its own extracted wires, which the extraction step wrote.
+# Estimates from the global routes stopped run 009's repair in rebuffering (RSZ-0074), and rebuffering on
+# the extracted SPEF crashed in run 007 (RSZ-0075, then a segfault), so the block's setup repair here sizes
+# and swaps cells without buffering. The correlated layer values serve the nets that the edits create.
 set_parasitics
+read_spef $build/6_route.spef
+report_stage 6_1_eco_start
 
 # Open the routing for edits
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
-report_stage 6_1_eco_start
 
 # Block edits, which list the nets they touched in eco_nets
 set eco_nets {}

@@ -60,3 +60,49 @@ the symbol rate (scaled to 2,560 cycles a symbol) against 88.95 mW at full
 load: 10.8% and 34.5%, inside both limits. Not done in this run: a completed ECO, and the
 electrical repair (placement buffers over their slew and capacitance limits,
 clock-tree nets of fanout 32) that run 007's sign-off asked for.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/portofino_demod.toml -j 8 --record`` ran whole on the
+routed database finished without the ECO (func and shift; slow, typical and
+fast corners). Lock, design, size, bench, coverage, placement, structure,
+grid, crossings, equiv, macros, parasitics, corners, gate simulation,
+exceptions, constrained, sdc, power, routing, IR drop and LVS pass.
+Recovery, which failed on run 007, passes. The misses:
+
+::
+
+   OPEN  slack      setup/func/slow_1p08V_125C: -3.2068 ns, u_fft_engine.eo_pos[7]_reg/Q to
+                    u_pilot_unit.phase_a[8]_reg/D; 468 of 23741 endpoints miss
+                    hold/func/fast_1p32V_m40C: -0.018544 ns, u_fft_engine.u_line6.line_re[65]_reg/Q
+                    to u_fft_engine.u_line6.line_re[66]_reg/SCD; 6 endpoints miss
+   OPEN  electrical slew/func/slow_1p08V_125C: 542 pins over; worst _062494_/B1 4.07 ns (at most 2.507)
+                    capacitance/func/slow_1p08V_125C: 168 pins over; worst
+                    u_carrier_store.g_cbuf[3].word[53]_reg/Q 633.8 fF (at most 300)
+                    fanout/func/slow_1p08V_125C: 11 pins over; worst clkbuf_0_u_demod_in.fifo_clk/X 32
+   OPEN  clocks     slew/func/typ_1p20V_25C: 156.29 ps (at most 150), u_fft_engine.u_token_s1.age[2]_reg/CLK
+   OPEN  antenna    2 nets: u_carrier_store.g_cbuf[0].word[3] on Metal2 (ratio 356.99),
+                    net30644 on Metal3 (ratio 415.60), at most 200
+   OPEN  mutants    all: 83.333 % (at least 85), 25 of 30 caught
+   OPEN  rtl        2 of 11574 registers' next states differ from the RTL:
+                    u_equalizer.mu_error[7], u_equalizer.mu_error[8]
+
+The worst setup path is the one that the flow's extraction found: the hold
+delay cell that the tree stage put on the engine's output position register
+(2.36 ns) and a single-strength flip-flop driving 263 fF. The slew and load
+misses are placement buffers and long SRAM input nets sized on the
+technology LEF's wire values. The tree stage hung the leaf clusters of
+eleven gated branches directly on the branch's root buffer.
+
+The ``rtl`` miss comes from synthesis, not from the layout. Every entry of the
+equalizer's error-base table lies between 16,385 and 32,512, so bits 15 and 14
+of the registered base ``nm_base`` are the constants 0 and 1, and synthesis
+replaced those two flip-flops by ties (the netlist has ``nm_base[13:0]`` only).
+They enter the error at bits 24 and 23, which are ``mu_error[8:7]``. The check
+starts the RTL's two registers from free values, where they can differ from
+the constants; the register has no reset, and the bench, which loads it before
+the multiply stage reads it, passes on both netlists (gate simulation). An
+entry under ``[[retimed]]`` for ``u_equalizer.nm_base`` was tried on this
+database with ``--only rtl`` and left the two registers differing, so it was
+not kept.

@@ -6,6 +6,9 @@ it gives the tool's lines, the diagnosis and the fix that followed. Slack is
 at the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.25 ns
 of setup uncertainty; hold is at the fast corner. A dash is a figure that the
 run did not reach.
+``signoff.csv`` beside this table is written by ``signoff run --record`` from
+the whole sign-off run of run 008; the ``record`` check holds later whole runs
+to it.
 
 .. list-table::
    :header-rows: 1
@@ -84,10 +87,19 @@ run did not reach.
      - 52.2% of a 4,128.00 x 1,179.36 um die, routed
    * - `008 <008_gated_storage.rst>`_
      - 8d0c5d9
-     - detailed routing, ECO round stopped (DRT-0352)
-     - -2.65
-     - -235.8
-     - \-
+     - GDS without ECO (its ECO round stopped, DRT-0352), whole sign-off run
+     - -3.21
+     - -265.6
+     - -0.02
      - 0
      - 0
      - routed, 4,128.00 x 1,179.36 um die
+   * - `009 <009_correlated_estimates.rst>`_
+     - 03aaa61
+     - GDS without ECO; sign-off but DRC
+     - -0.18
+     - -0.40
+     - -0.14
+     - 0
+     - 0
+     - 53.0% of a 4,128.00 x 1,179.36 um die, routed

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
 
 # Slew and load first: run 007's sign-off found placement buffers over both limits on routed wires.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_setup $eco_setup_margin
+repair_setup $eco_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Lock the unchanged cells, so that only new and resized cells move in legalization.

@@ -51,6 +51,8 @@ set hold_margin 0.05
 
 # ECO repair on routed wires
 # The flow extracts at nominal RC, and sign-off at maximum RC for setup and minimum RC for hold, about 11% apart.
+# Run 009's sign-off found hold misses up to 0.14 ns at the fast corner where this round's view of the
+# extracted wires read +0.03 ns; a margin of 0.2 ns there put 12,513 endpoints under repair, so the gap stays open.
 set eco_setup_margin 0.2
 set eco_hold_margin 0.08
 

@@ -2,17 +2,18 @@
 
 portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It takes synchronized DRM robustness mode E symbols of 256 samples from four tuner channels, transforms each symbol to carriers with a radix-2^2 delay-feedback FFT, estimates the channel from the gain references in the FFT domain (time interpolation, a 64-point inverse transform, windowing and a zero-padded forward transform), and delivers equalized carriers with channel state information. It also returns a fine-timing correction to the front end. The block is one hard macro in IHP SG13G2 at 120 MHz with seven single-port SRAMs.
 
-![Routed layout, run 007](runs/007_routed.png)
+![Routed layout, run 009](runs/009_routed.png)
 
-The block is **not signed off**. The first whole `signoff` run was made on run 007, routed to GDS from the RTL before the storage clock gates of commit 8d0c5d9 and without the post-route ECO. Placement, macros, the grid, routing, LVS, power, equivalence, structure, crossings, constraints and exceptions pass there; setup timing, slew, capacitance and clock fanout, one antenna and one mutant do not. Run 008, with the storage clock gates of the frozen RTL, meets both power limits on its routed database. Run 008's ECO round repaired setup but stopped on congested guides before saving (runs/008_gated_storage.rst). Every open item is listed in `signoff/pending` with its figure.
+The block is **not signed off**. The first complete whole `signoff` run was made on run 008 (frozen RTL, routed to GDS without the ECO): everything passes there but setup and hold slack, slew, capacitance and clock fanout, clock slew at the typical corner, two antenna nets, one mutant short of the bar and two registers in the RTL match; its DRC deck had not finished when this was written (runs/008_gated_storage.rst). Run 009 (runs/009_correlated_estimates.rst) estimates wires with correlated values in every stage, splits and balances the clock roots and repairs at global route: on it, routed without the ECO, setup misses on 4 endpoints by 0.18 ns, hold by up to 0.14 ns, and 165 pins exceed the slew limit; antenna, fanout, clocks, recovery and IR drop pass. Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | -1.83 ns, 620 of 23,738 endpoints (input FIFO head to the channel state), no ECO | sign-off, run 007 |
-| recovery | not negative | -0.34 ns, 20 endpoints of the `rst_n` tree | sign-off, run 007 |
-| hold | not negative at slow, typical and fast, 50 ps | met in func at every corner; shift-mode outputs of the register port -1.17 ns, since re-budgeted (commit e54b64b) | sign-off, run 007 |
-| port budgets and clocks | 3.3 ns and 9.0 ns, registers within 300 ps of the mean | met in func; shift port skew 1.77 ns (same cause as the shift hold) | sign-off, run 007 |
-| slew, capacitance, fanout | Liberty's, fanout 8 | 609 pins over slew, 115 over capacitance, 10 clock-tree nets at fanout 32 | sign-off, run 007 |
+| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | -0.175 ns, 4 of 23,741 endpoints; run 008: -3.21 ns, 468 endpoints | sign-off, run 009 (no ECO) |
+| recovery | not negative | met | sign-off, run 009 (no ECO) |
+| hold | not negative at slow, typical and fast, 50 ps | -0.142 ns fast (91 endpoints), -0.116 ns typical, -0.102 ns slow | sign-off, run 009 (no ECO) |
+| port budgets and clocks | 3.3 ns and 9.0 ns, registers within 300 ps of the mean | met in func and shift | sign-off, run 009 (no ECO) |
+| slew, capacitance, fanout | Liberty's, fanout 8 | 165 pins over slew (worst 2.69 ns against 2.51 ns), 6 over capacitance, fanout met; run 008: 542, 168 and 11 | sign-off, run 009 (no ECO) |
+| antenna | no violation | met; run 008: 2 nets | sign-off, run 009 (no ECO) |
 | symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | bench, commit 8d0c5d9 |
 | latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | bench, commit 8d0c5d9 |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass; 99.9% lines, 99.7% branches; 25 of 30 (miss) and control draw met | sign-off, commit 8d0c5d9 |
@@ -22,7 +23,10 @@ The block is **not signed off**. The first whole `signoff` run was made on run 0
 | scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, every chain shifts | `scripts/scan_shift.sh`, run 007 |
 | four-state reset | no control output unknown after reset | none, after both resets and each alone | `scripts/reset_xcheck.sh`, commit 8d0c5d9 |
 | reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, commit 8d0c5d9 |
-| IR drop, DRC, gate simulation, RTL match | 3% per rail; the kit's deck; bench on the netlists; proof against the RTL | not judged yet: the whole run was still in the DRC decks and the IR analysis when this was written | sign-off, run 007 |
+| IR drop | 3% per rail | met | sign-off, runs 008 and 009 |
+| DRC | the kit's deck | not judged yet: the deck had run over four hours on run 008 when this was written | sign-off, runs 008 and 009 |
+| gate simulation | bench on the synthesized and final netlists | met | sign-off, runs 008 and 009 |
+| RTL match | the final netlist matches the RTL | 2 of 11,574 registers differ (`mu_error[8:7]`, from two constant bits that synthesis ties; see `signoff/pending`) | sign-off, run 008 |
 
 ## RTL freeze
 
