@@ -19,18 +19,19 @@ Pins
 Every signal pin lies on the die edge, and none lies above an SRAM. North and
 south pins sit in the gap between the SRAMs, and west and east pins on the
 logic band between the SRAM rows. Positions are snapped to the routing
-tracks of their layer, at least three tracks apart. The pin placer orders
-the pins within each edge by the length of their wires, so the bits of a bus
-are not in order. ``doc/pins.txt`` lists every pin's position, as the
-finished block of run 008 has it.
+tracks of their layer, at least three tracks apart. Each bus keeps its bits
+together and in ascending order along its edge (west to east on the north and
+south edges, south to north on the west and east edges); the pin placer
+chooses where each bus and single pin sits on its edge. ``doc/pins.txt`` lists
+every pin's position, as the finished block of run 009 has it.
 
 =========  ========  ======  =============================  ==============================================
 Edge       Layer     Pins    Span (die)                     Ports
 =========  ========  ======  =============================  ==============================================
 north      Metal2    76      x = 2,415.36 to 2,523.36 um    ``m_axis_*``
-south      Metal2    74      x = 1,619.04 to 1,724.16 um    ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``
-west       Metal3    108     y = 160.44 to 946.68 um        ``s_axil_*``
-east       Metal3    17      y = 106.26 to 272.58 um        ``scan_en``, ``scan_in``, ``scan_out``
+south      Metal2    74      x = 1,619.04 to 1,760.16 um    ``s_axis_*``, ``clk``, ``rst_n``, ``tcorr_*``
+west       Metal3    108     y = 189.42 to 614.04 um        ``s_axil_*``
+east       Metal3    17      y = 106.26 to 276.36 um        ``scan_en``, ``scan_in``, ``scan_out``
 =========  ========  ======  =============================  ==============================================
 
 This order is proposed to the front end and the channel decoder, and it is

@@ -93,3 +93,29 @@ slew from 542 pins to 165, with the worst 7% over the limit instead of 62%.
 Recovery, which failed on run 007, passes. Hold is new: the flow's view of its
 own nominal extraction reads the worst hold at +0.03 ns at the fast corner,
 where sign-off reads -0.14 ns; the gap between the two is not explained yet.
+
+ECO round
+---------
+
+The ECO stage of commit 03aaa61 estimated the routed wires from the global
+routes; its setup repair stopped in rebuffering:
+
+::
+
+   6_1_eco_start: WNS -0.592 ns, TNS -7.237 ns (slow corner, func)
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_fft_engine.u_stage6.out_re\[3\]_reg/Q' and net 'u_fft_engine.x6_re\[3\]' at grid
+   (3747600, 673200): found route to 2 pins, expected 3
+
+The stage now reads the SPEF of the extraction step, and setup repair there
+sizes and swaps cells without buffering. On it the round starts at the
+extracted figure, and sizing alone repaired the setup view:
+
+::
+
+   6_1_eco_start: WNS -0.077 ns, TNS -0.077 ns (slow corner, func)
+   final |  0 |  49 |  0 |  0 |  0 | +0.0% |  0.129 | -182.2 |  0.0 |  4 | u_carrier_store.g_cbuf\[2\].word\[41\]_reg/D
+
+A first try with a hold margin of 0.2 ns, to cover the gap to sign-off's hold,
+put 12,513 endpoints under hold repair and was stopped; the margin stays at
+0.08 ns (300 hold buffers).

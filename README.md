@@ -18,9 +18,9 @@ The block is **not signed off**. The first complete whole `signoff` run was made
 | latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | bench, commit 8d0c5d9 |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass; 99.9% lines, 99.7% branches; 25 of 30 (miss) and control draw met | sign-off, commit 8d0c5d9 |
 | size | about 32,000 cells and seven SRAMs | 75,843 cells, 11,516 flip-flops, 161 clock gates and seven SRAMs after synthesis | run 008 |
-| utilization and outline | 53%, about 3.5:1 | 52.2% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `scripts/check_outline.tcl`, run 007 |
+| utilization and outline | 53%, about 3.5:1 | 52.97% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `scripts/check_outline.tcl`, run 009 (no ECO) |
 | standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 9.56 mW, 10.8%; quarter rate 30.7 mW, 34.5% of 88.95 mW at full load (typical corner, extracted, routed without the ECO); run 007 before the storage gates: idle 15.7% | `scripts/check_power.sh`, run 008 |
-| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, every chain shifts | `scripts/scan_shift.sh`, run 007 |
+| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, every chain shifts | `scripts/scan_shift.sh`, run 009 (no ECO) |
 | four-state reset | no control output unknown after reset | none, after both resets and each alone | `scripts/reset_xcheck.sh`, commit 8d0c5d9 |
 | reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, commit 8d0c5d9 |
 | IR drop | 3% per rail | met | sign-off, runs 008 and 009 |
