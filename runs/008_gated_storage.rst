@@ -68,7 +68,7 @@ Whole sign-off run
 routed database finished without the ECO (func and shift; slow, typical and
 fast corners). Lock, design, size, bench, coverage, placement, structure,
 grid, crossings, equiv, macros, parasitics, corners, gate simulation,
-exceptions, constrained, sdc, power, routing, IR drop and LVS pass.
+exceptions, constrained, sdc, power, routing, IR drop, LVS and goals pass.
 Recovery, which failed on run 007, passes. The misses:
 
 ::
@@ -87,6 +87,18 @@ Recovery, which failed on run 007, passes. The misses:
    OPEN  mutants    all: 83.333 % (at least 85), 25 of 30 caught
    OPEN  rtl        2 of 11574 registers' next states differ from the RTL:
                     u_equalizer.mu_error[7], u_equalizer.mu_error[8]
+   OPEN  drc        2 of 3 items passed, 12142 s
+                    error run: klayout had not finished after 180 minutes (patience = 3 triples
+                    every time-out); note: density was not checked
+   SIGNOFF FAIL portofino_demod (not signed off): 20 passed; failed: gatesim, ir, record;
+         open: mutants, rtl, antenna, drc, slack, clocks, electrical
+
+(gatesim, ir and record failed only on pending rows under which nothing failed;
+those rows are gone.) The DRC decks that finished, the kit's front-end, back-end
+and well rules and five of its six extra-rule decks, reported no violation. The
+sixth extra-rule deck runs single-threaded on the flat layout and was stopped
+at the check's 180-minute time-out, which is a miss. The run took 3 h 22 min on
+eight cores and wrote ``runs/signoff.csv``.
 
 The worst setup path is the one that the flow's extraction found: the hold
 delay cell that the tree stage put on the engine's output position register

@@ -94,6 +94,21 @@ Recovery, which failed on run 007, passes. Hold is new: the flow's view of its
 own nominal extraction reads the worst hold at +0.03 ns at the fast corner,
 where sign-off reads -0.14 ns; the gap between the two is not explained yet.
 
+The project's own checks on the same finished database:
+
+::
+
+   outline: utilization 52.97% (target 53.0%)                    scripts/check_outline.tcl
+   scan_shift: passed (7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch)
+   idle PASS: 11.6% of full load against at most 15%            scripts/check_power.sh
+   quarter PASS: 35.0% of full load against at most 40%
+   (idle 10.486 mW, quarter scaled to 2,560 cycles 31.659 mW, full load 90.487 mW, typical corner)
+
+Idle power rose from 9.56 mW (run 008) to 10.49 mW, all of it in the clock
+network (7.28 mW to 8.20 mW); the tree is larger by the 23 buffers at the
+register clock's root and the 44 split buffers, and was rebuilt on a new
+placement, so the share of each was not separated.
+
 ECO round
 ---------
 

@@ -4,7 +4,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 ![Routed layout, run 009](runs/009_routed.png)
 
-The block is **not signed off**. The first complete whole `signoff` run was made on run 008 (frozen RTL, routed to GDS without the ECO): everything passes there but setup and hold slack, slew, capacitance and clock fanout, clock slew at the typical corner, two antenna nets, one mutant short of the bar and two registers in the RTL match; its DRC deck had not finished when this was written (runs/008_gated_storage.rst). Run 009 (runs/009_correlated_estimates.rst) estimates wires with correlated values in every stage, splits and balances the clock roots and repairs at global route: on it, routed without the ECO, setup misses on 4 endpoints by 0.18 ns, hold by up to 0.14 ns, and 165 pins exceed the slew limit; antenna, fanout, clocks, recovery and IR drop pass. Every open item is listed in `signoff/pending` with its figure.
+The block is **not signed off**. The first complete whole `signoff` run was made on run 008 (frozen RTL, routed to GDS without the ECO): everything passes there but setup and hold slack, slew, capacitance and clock fanout, clock slew at the typical corner, two antenna nets, one mutant short of the bar, two registers in the RTL match, and DRC, where one extra-rule deck ran into the check's 180-minute time-out while every other deck found no violation (runs/008_gated_storage.rst). Run 009 (runs/009_correlated_estimates.rst) estimates wires with correlated values in every stage, splits and balances the clock roots and repairs at global route: on it, routed without the ECO, setup misses on 4 endpoints by 0.18 ns, hold by up to 0.14 ns, and 165 pins exceed the slew limit; antenna, fanout, clocks, recovery and IR drop pass. Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,12 +19,12 @@ The block is **not signed off**. The first complete whole `signoff` run was made
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass; 99.9% lines, 99.7% branches; 25 of 30 (miss) and control draw met | sign-off, commit 8d0c5d9 |
 | size | about 32,000 cells and seven SRAMs | 75,843 cells, 11,516 flip-flops, 161 clock gates and seven SRAMs after synthesis | run 008 |
 | utilization and outline | 53%, about 3.5:1 | 52.97% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `scripts/check_outline.tcl`, run 009 (no ECO) |
-| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 9.56 mW, 10.8%; quarter rate 30.7 mW, 34.5% of 88.95 mW at full load (typical corner, extracted, routed without the ECO); run 007 before the storage gates: idle 15.7% | `scripts/check_power.sh`, run 008 |
+| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.49 mW, 11.6%; quarter rate 31.66 mW, 35.0% of 90.49 mW at full load (typical corner, extracted, routed without the ECO); run 007 before the storage gates: idle 15.7% | `scripts/check_power.sh`, run 009 (no ECO) |
 | scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, every chain shifts | `scripts/scan_shift.sh`, run 009 (no ECO) |
 | four-state reset | no control output unknown after reset | none, after both resets and each alone | `scripts/reset_xcheck.sh`, commit 8d0c5d9 |
 | reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, commit 8d0c5d9 |
 | IR drop | 3% per rail | met | sign-off, runs 008 and 009 |
-| DRC | the kit's deck | not judged yet: the deck had run over four hours on run 008 when this was written | sign-off, runs 008 and 009 |
+| DRC | the kit's deck | no violation in the decks that finished; one extra-rule deck stopped at the 180-minute time-out (miss) | sign-off, run 008 |
 | gate simulation | bench on the synthesized and final netlists | met | sign-off, runs 008 and 009 |
 | RTL match | the final netlist matches the RTL | 2 of 11,574 registers differ (`mu_error[8:7]`, from two constant bits that synthesis ties; see `signoff/pending`) | sign-off, run 008 |
 
