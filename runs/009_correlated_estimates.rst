@@ -134,3 +134,32 @@ extracted figure, and sizing alone repaired the setup view:
 A first try with a hold margin of 0.2 ns, to cover the gap to sign-off's hold,
 put 12,513 endpoints under hold repair and was stopped; the margin stays at
 0.08 ns (300 hold buffers).
+
+With that margin the round inserted 300 hold buffers, touched 745 cells and
+1,452 nets, and its detailed routing converged to no violation; seven nets
+were left over the antenna rule (the round repairs no antenna). Its own
+extraction read ``6_1_eco: WNS 0.000 ns, TNS 0.000 ns``. Sign-off on the
+finished ECO database, ``--only slack,electrical,antenna,clocks,routing,placement``:
+
+::
+
+   PASS  placement, clocks
+   FAIL  antenna    7 nets: eo_tag[8] on Metal3 at hold54199/A (ratio 232.18), eo_tag[9] on Metal3
+                    (240.89), rst_n on Metal4 at fanout20559/A (321.01) and 4 more, at most 200
+   OPEN  electrical slew/func/slow_1p08V_125C: 164 pins over; worst _111086_/A1 2.693 ns (at most 2.507);
+                    capacitance met
+   OPEN  slack      recovery/func/slow_1p08V_125C: -0.45169 ns, rst_n to u_cir_unit.pass[12]_reg/RESET_B;
+                    40 of 745 endpoints miss
+                    setup/func/slow_1p08V_125C: -0.31879 ns, rst_n to u_sequencer.ch_spread[5]_reg/D;
+                    34 of 23741 endpoints miss
+                    hold met at every corner in both modes
+
+The round mended hold and load, but the reset tree came out worse: the net
+from the ``rst_n`` pin to its first buffer now breaks the antenna rule on
+Metal4, so it was routed again, and all 15 paths in the sign-off's setup
+report (setup and recovery) start at ``rst_n``. The slew misses
+were not touched: repair_design on the extracted wires found 13 slew
+violations where sign-off counts 164. The figures in ``signoff/pending`` stay
+those of the database without the ECO, which every check but DRC judged; the
+next round needs the reset tree held or repaired for recovery, and the
+antenna repair that this round leaves out.

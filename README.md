@@ -4,7 +4,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 ![Routed layout, run 009](runs/009_routed.png)
 
-The block is **not signed off**. The first complete whole `signoff` run was made on run 008 (frozen RTL, routed to GDS without the ECO): everything passes there but setup and hold slack, slew, capacitance and clock fanout, clock slew at the typical corner, two antenna nets, one mutant short of the bar, two registers in the RTL match, and DRC, where one extra-rule deck ran into the check's 180-minute time-out while every other deck found no violation (runs/008_gated_storage.rst). Run 009 (runs/009_correlated_estimates.rst) estimates wires with correlated values in every stage, splits and balances the clock roots and repairs at global route: on it, routed without the ECO, setup misses on 4 endpoints by 0.18 ns, hold by up to 0.14 ns, and 165 pins exceed the slew limit; antenna, fanout, clocks, recovery and IR drop pass. Every open item is listed in `signoff/pending` with its figure.
+The block is **not signed off**. The first complete whole `signoff` run was made on run 008 (frozen RTL, routed to GDS without the ECO): everything passes there but setup and hold slack, slew, capacitance and clock fanout, clock slew at the typical corner, two antenna nets, one mutant short of the bar, two registers in the RTL match, and DRC, where one extra-rule deck ran into the check's 180-minute time-out while every other deck found no violation (runs/008_gated_storage.rst). Run 009 (runs/009_correlated_estimates.rst) estimates wires with correlated values in every stage, splits and balances the clock roots and repairs at global route: on it, routed without the ECO, setup misses on 4 endpoints by 0.18 ns, hold by up to 0.14 ns, and 165 pins exceed the slew limit; antenna, fanout, clocks, recovery and IR drop pass. Its ECO round mended hold and load but rerouted the reset tree (setup -0.32 ns and recovery -0.45 ns from `rst_n`, seven antenna nets), so the figures below are those of the database without it. Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
