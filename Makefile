@@ -15,6 +15,8 @@ export DESIGN
 export BUILD_DIR := $(BUILD)
 export REPORTS_DIR := $(REPORTS)
 export TMPDIR := /tmp
+# The flow platform that sign-off reads its timing views from (this machine keeps it in /opt/orfs/flow)
+export FLOW_HOME ?= /opt/orfs/flow
 SHELL := /bin/bash
 
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
@@ -33,7 +35,7 @@ place: $(BUILD)/4_place.odb picture
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/7_finish.gds
-eco: $(BUILD)/6_1_eco.odb
+eco: $(BUILD)/6_2_eco.odb
 
 # Stage inputs
 COMMON := flow/common.tcl $(BLOCK)/setup.tcl $(BLOCK)/wire_rc.tcl
@@ -45,7 +47,7 @@ global_inputs := $(COMMON) $(SDC) flow/place.tcl flow/scan.tcl $(BUILD)/3_pdn.od
 place_inputs := $(COMMON) $(SDC) flow/place_detail.tcl $(BUILD)/4_1_global.odb
 cts_inputs := $(COMMON) $(SDC) flow/cts.tcl $(BLOCK)/clock.tcl $(BUILD)/4_place.odb
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
-finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_1_eco.odb
+finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_2_eco.odb
 eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
 
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
@@ -60,7 +62,7 @@ $(BUILD)/hash/global: $(BUILD)/3_pdn.odb
 $(BUILD)/hash/place: $(BUILD)/4_1_global.odb
 $(BUILD)/hash/cts: $(BUILD)/4_place.odb
 $(BUILD)/hash/route: $(BUILD)/5_cts.odb
-$(BUILD)/hash/finish: $(BUILD)/6_1_eco.odb
+$(BUILD)/hash/finish: $(BUILD)/6_2_eco.odb
 $(BUILD)/hash/eco: $(BUILD)/6_route.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth
@@ -103,9 +105,14 @@ handoff: finish views
 $(BUILD)/7_finish_%.lib: $(BUILD)/7_finish.odb flow/views.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/7_views_$*.log 2>&1 || { tail -20 $(BUILD)/7_views_$*.log; exit 1; }
 
-$(BUILD)/6_1_eco.odb: $(BUILD)/hash/eco
+# Two ECO rounds, each on the extraction of the database before it
+$(BUILD)/6_1_eco.odb $(BUILD)/6_2_eco.odb &: $(BUILD)/hash/eco
 	EXTRACT_DB=$(BUILD)/6_route.odb EXTRACT_SPEF=$(BUILD)/6_route.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/6_route_extract.log 2>&1 || { tail -20 $(BUILD)/6_route_extract.log; exit 1; }
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/6_1_eco.log 2>&1 || { tail -20 $(BUILD)/6_1_eco.log; exit 1; }
+	@for round in 1 2; do \
+	    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(BUILD)/6_$${round}_eco.log 2>&1 || { tail -20 $(BUILD)/6_$${round}_eco.log; exit 1; }; \
+	    EXTRACT_DB=$(BUILD)/6_$${round}_eco.odb EXTRACT_SPEF=$(BUILD)/6_$${round}_eco.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/6_$${round}_eco_extract.log 2>&1 || { tail -20 $(BUILD)/6_$${round}_eco_extract.log; exit 1; }; \
+	    grep -h "_extracted:" $(BUILD)/6_$${round}_eco_extract.log; \
+	done
 
 # Layout picture of the placed block
 picture: $(BUILD)/4_place.png

@@ -9,10 +9,15 @@ file mkdir $reports
 
 set_thread_count $threads
 
-# Read timing views at both corners
+# Read timing views at both corners. The cells' come from the flow platform's copy of the kit's Liberty, which
+# sign-off times with: the kit's own cell views are a later revision (0.1.4 against 0.1.3), and on run 009's
+# routed block with sign-off's parasitics they read setup 0.17 ns and hold up to 0.07 ns worse than sign-off,
+# where the platform's copy matched sign-off's figures to the picosecond. The SRAMs' come from the kit: the
+# platform's copy gives each data output a maximum load of 6.4e-14 pF, which stops repair (RSZ-0169).
+set cell_views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib

@@ -1,18 +1,25 @@
-# ECO round
+# ECO round: ECO_ROUND 1 edits the routed block (6_route), round 2 the result of round 1 (6_1_eco)
 
 source flow/common.tcl
-read_db $build/6_route.odb
+set eco_round $::env(ECO_ROUND)
+set eco_from [dict get {1 6_route 2 6_1_eco} $eco_round]
+set eco_to 6_${eco_round}_eco
+set eco_hold_margin [dict get $eco_hold_margins $eco_round]
+puts "eco: round $eco_round, $eco_from to $eco_to, hold margin $eco_hold_margin ns"
+read_db $build/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Time the routed block on its own extracted wires, which the extraction step wrote.
+# Time the routed block on its own extracted wires, which the extraction step wrote, with the capacitance of
+# each corner as sign-off reads it.
 # Estimates from the global routes stopped run 009's repair in rebuffering (RSZ-0074), and rebuffering on
 # the extracted SPEF crashed in run 007 (RSZ-0075, then a segfault), so the block's setup repair here sizes
 # and swaps cells without buffering. The correlated layer values serve the nets that the edits create.
 set_parasitics
-read_spef $build/6_route.spef
-report_stage 6_1_eco_start
+read_spef -corner slow $build/${eco_from}_slow.spef
+read_spef -corner fast $build/${eco_from}_fast.spef
+report_stage ${eco_to}_start
 
 # Open the routing for edits
 remove_fillers
@@ -30,18 +37,20 @@ puts "eco: [llength [lsort -unique $eco_nets]] nets to route again"
 
 # Route the touched nets
 # A few cells that the repair added can crowd their tiles. Let the detailed router settle what is left there.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_1_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_to}_congestion.rpt
 set_thread_count $route_threads
-detailed_route -output_drc $reports/6_1_eco_drc.rpt
+detailed_route -output_drc $reports/${eco_to}_drc.rpt
 
-# Report the antennas that the new routes broke.
-# A repair round here left the router's guides congested in run 008 (DRT-0352), so what remains is listed.
-check_antennas -report_file $reports/6_1_eco_antenna.rpt
+# Repair the antennas that the new routes broke: run 009's round rerouted 1,452 nets and left 7 antenna nets.
+# As in the routing stage, up to three rounds run while any remain.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "eco antenna round $round"
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route -output_drc $reports/${eco_to}_drc.rpt
+}
+check_antennas -report_file $reports/${eco_to}_antenna.rpt
 filler_placement $fill_cells
 global_connect
-save_stage 6_1_eco
-
-# Time the result on its own extracted wires, after the database is written
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-report_stage 6_1_eco
+save_stage $eco_to
+# The extraction step times the result on its own extracted wires, in a session of its own.

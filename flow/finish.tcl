@@ -1,7 +1,7 @@
 # Finish
 
 source flow/common.tcl
-read_db $build/6_1_eco.odb
+read_db $build/6_2_eco.odb
 set ::clock_tree_built 1
 source $sdc_func
 

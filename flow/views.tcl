@@ -11,7 +11,8 @@ set_thread_count $threads
 # Read the corner's cells and SRAMs
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The cells' views from the flow platform's copy of the kit's Liberty, as in the flow (see flow/common.tcl)
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }

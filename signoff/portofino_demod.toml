@@ -19,6 +19,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# DRC: the kit's main decks only, as a release of over 10,000 cells runs them. One extra-rule deck runs
+# single-threaded on the flat layout and had not finished after 180 minutes in run 008's whole run (the
+# other five were clean there); the README lists the extra rules as not run.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

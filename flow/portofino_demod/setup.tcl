@@ -50,11 +50,14 @@ set setup_margin 0.1
 set hold_margin 0.05
 
 # ECO repair on routed wires
-# The flow extracts at nominal RC, and sign-off at maximum RC for setup and minimum RC for hold, about 11% apart.
-# Run 009's sign-off found hold misses up to 0.14 ns at the fast corner where this round's view of the
-# extracted wires read +0.03 ns; a margin of 0.2 ns there put 12,513 endpoints under repair, so the gap stays open.
+# The round times each corner with sign-off's capacitance scaling and Liberty views, which read run 009's routed
+# block as sign-off did (setup -0.175 ns, hold -0.142 ns at the fast corner). Run 009's round, at nominal
+# capacitance with the kit's later cell views, needed a hold margin of 0.08 ns to meet hold at sign-off.
+# A second round repairs what the first one's routing left, on its extraction: in run 010 one hold endpoint
+# at -0.016 ns (+0.042 ns before routing) and one SRAM data input over its slew limit behind a wire buffer
+# of the first round. Its hold margin is small, so that only such endpoints are edited.
 set eco_setup_margin 0.2
-set eco_hold_margin 0.08
+set eco_hold_margins {1 0.05 2 0.02}
 
 # Routing
 # Detailed routing takes most of a run, so it gets eight threads, pinned like the rest for repeatable results.
