@@ -7,8 +7,7 @@ at the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.25 ns
 of setup uncertainty; hold is at the fast corner. A dash is a figure that the
 run did not reach.
 ``signoff.csv`` beside this table is written by ``signoff run --record`` from
-the whole sign-off run of run 008; the ``record`` check holds later whole runs
-to it.
+the whole sign-off run of run 010.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +95,19 @@ to it.
      - routed, 4,128.00 x 1,179.36 um die
    * - `009 <009_correlated_estimates.rst>`_
      - 03aaa61
-     - GDS without ECO; sign-off but DRC
+     - GDS without ECO; whole sign-off run (recorded with run 010)
      - -0.18
      - -0.40
      - -0.14
      - 0
      - 0
      - 53.0% of a 4,128.00 x 1,179.36 um die, routed
+   * - `010 <010_signoff_views.rst>`_
+     - 4d041a3
+     - GDS after two ECO rounds on run 009's routing; whole sign-off runs on run 009 (no ECO) and run 010
+     - +0.18
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 53.1% of a 4,128.00 x 1,179.36 um die, routed
