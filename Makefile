@@ -50,7 +50,7 @@ cts_inputs := $(COMMON) $(SDC) flow/cts.tcl $(BLOCK)/clock.tcl $(BUILD)/4_place.
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
 finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_3_skew.odb
 eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
-skew_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_skew.tcl $(BUILD)/6_2_eco.odb
+skew_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_skew.tcl flow/eco_electrical.tcl $(BUILD)/6_2_eco.odb
 
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE

@@ -1,4 +1,5 @@
-# ECO stage after the two ECO rounds (6_2_eco to 6_3_skew): useful skew for SRAM read captures
+# ECO stage after the two ECO rounds (6_2_eco to 6_3_skew): pins over their limits, and useful skew for SRAM
+# read captures
 #
 # The clean build's second round left setup at -0.015 ns on one SRAM read path. The SRAM's clock-to-output is
 # 6.9 ns of the 8.333 ns period at the slow corner, the register that captures the word sits 500 um from the
@@ -39,6 +40,13 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $antennas == 0}
     exit
 }
 
+# The clean build's second round left one buffer driving 0.42 pF (limit 0.30 pF) on its extracted wires, after
+# its own estimate had read no pin over a limit: the pins over a limit on the extraction are mended here first.
+source flow/eco_electrical.tcl
+set eco_round skew
+set eco_drive_index 0
+set eco_mended_nets [dict create]
+
 # The setup misses whose path starts at an SRAM's clock and ends at a register's data pin
 set block [ord::get_db_block]
 set candidates {}
@@ -69,6 +77,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+if {!$dry_run} { fix_electrical_violators }
 
 set skewed 0
 foreach candidate $candidates {
@@ -107,6 +117,7 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     repair_timing -hold -hold_margin $skew_hold_margin
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+fix_electrical_violators
 check_electrical ${eco_to}_repaired
 if {[info exists ::env(ECO_SKEW_NO_ROUTE)] && $::env(ECO_SKEW_NO_ROUTE)} exit
 
