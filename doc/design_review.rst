@@ -497,4 +497,5 @@ Mutant 14 of the same draw (A_REN of a carrier buffer during its writes) was
 set aside before, as a change of reads that no output uses. The probes now
 catch it too (regs run). With the probes the check catches 29 of 30 in the
 all-module draw and 16 of 20 in control logic. A release judges the bench
-alone, without the probes, which catches 24 of the 30.
+alone, without the probes, which catches 25 of the 30 (run 012, the mutant
+check alone, with mutant 14 set aside by rule), one short of the 26 needed.

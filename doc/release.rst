@@ -8,53 +8,60 @@ NUM_CHANNELS = 4. The RTL is frozen at commit 8d0c5d9, with the one later
 change that the README describes in its section "RTL freeze". How you place,
 connect, clock and power the block is in *portofino-demod integration notes*.
 
-These notes are a draft. Their figures come from run 010, the flow of commit
-4d041a3 on run 009's routed database (run record *ECO on sign-off's views,
-and two whole sign-off runs*), and from the bench at commit 8d0c5d9. Each
-figure names its run, and the release build replaces them with its own. The
-block is **not signed off**: run 010's whole sign-off run ended SIGNOFF OPEN,
-with the items in `Open`_.
+These notes describe the release build, run 012 (run record *Release
+build: ECO rounds, a last ECO stage and the whole sign-off*): run 011's clean
+``make`` build, finished by the flow of commit 580aa63, with the views of
+commit 57c3755. Its whole sign-off run read **SIGNOFF PASS**, with
+``signoff/pending`` empty, and the project's own checks passed on the same
+database. The release is not complete. ``signoff run --release`` on the same
+build was cut off when its machine stopped, and the build folder was lost
+with it. The one release bar that differs from the whole run, the mutant
+bar judged on the main bench alone, fails on its own, as `Open`_ explains.
 
 
 Closed
 ------
 
+Each row is run 012's, from its whole sign-off run (``signoff run -j 8
+--record``) or the project's own check named.
+
 =================================  ==========================================================  ================================
-Target                             Result                                                      Run
+Target                             Result                                                      Check
 =================================  ==========================================================  ================================
-setup, slow corner, 5% OCV         met, worst +0.182 ns at 8.333 ns with 250 ps uncertainty    sign-off, run 010
-hold, slow, typical and fast       met, worst +0.048 ns with 50 ps uncertainty                 sign-off, run 010
-recovery and removal               met                                                         sign-off, run 010
-port budgets and clocks            met in func and shift; port registers within 0.472 ns of    sign-off, run 010
-                                   the mean arrival (limit 0.5 ns)
-slew and fanout                    met                                                         sign-off, run 010
-antenna                            no violation                                                sign-off, run 010
-static IR drop, 3% per rail        VDD 0.90%, VSS 0.07%                                        sign-off, run 010
-DRC, the kit's main decks          no violation                                                sign-off, run 010
-LVS                                clean                                                       sign-off, run 010
-crossings and equivalence          met                                                         sign-off, run 010
-gate simulation                    bench passes on the synthesized and final netlists          sign-off, runs 009 and 010
-symbol rate, at most 640 cycles    611 cycles per channel symbol                               bench, commit 8d0c5d9
-latency, at most 1,300 cycles      1,045 cycles                                                bench, commit 8d0c5d9
-bench and coverage                 12 of 12 runs pass; 99.9% of lines, 99.7% of branches       sign-off, commit 8d0c5d9
-standard-cell power                idle 11.6%, quarter rate 35.0% of full load (limits 15%     ``make check-power``, run 010
+setup, slow corner, 5% OCV         met, worst +0.013 ns at 8.333 ns with 250 ps uncertainty                                                     sign-off
+hold, slow, typical and fast       met, worst +0.029 ns with 50 ps uncertainty                                                                     sign-off
+recovery and removal               met                                                         sign-off
+port budgets and clocks            met in func and shift                                       sign-off
+slew, capacitance and fanout       met; every SRAM data output at most 57.04 fF (64 fF)        sign-off
+antenna                            no violation                                                sign-off
+static IR drop, 3% per rail        VDD 0.92%, VSS 0.09%                                        sign-off
+DRC, the kit's main decks          no violation                                                                                                     sign-off
+LVS                                clean; the SRAMs are the kit's black boxes                                                                      sign-off
+crossings and equivalence          met                                                         sign-off
+RTL match                          met (rtl 7 of 7)                                            sign-off
+gate simulation                    bench passes on the synthesized and final netlists          sign-off
+symbol rate, at most 640 cycles    611 cycles per channel symbol                               sign-off bench
+latency, at most 1,300 cycles      1,045 cycles                                                sign-off bench
+bench and coverage                 every run passes (16 of 16 items); 99.9% of lines, 99.5%    sign-off
+                                   of branches by the main bench alone
+mutants, whole run                 29 of 30 and 16 of 20, with the gating probes' extra bench  sign-off
+standard-cell power                idle 11.7%, quarter rate 35.1% of full load (limits 15%     ``make check-power``
                                    and 40%)
-scan                               8 chains (7 x 1,438 and 1 x 1,433 flip-flops, one lockup    ``make scan-shift``, run 010
+scan                               8 chains (7 x 1,438 and 1 x 1,433 flip-flops, one lockup    ``make scan-shift``
                                    latch), every chain shifts
-utilization and outline            53.07% of a 4,128.00 x 1,179.36 um die (3.50:1)             ``make check-outline``, run 010
-four-state reset                   no control output unknown after either reset or both        ``make reset-xcheck``, commit
-                                                                                               8d0c5d9
-reset domains                      no register reset by one domain reaches the other           ``scripts/check_reset_domains.py``,
-                                                                                               commit 8d0c5d9
+utilization and outline            53.08% of a 4,128.00 x 1,179.36 um die (3.50:1)             ``make check-outline``
+four-state reset                   no control output unknown after either reset or both        ``make reset-xcheck``
+reset domains                      no register reset by one domain reaches the other           ``scripts/check_reset_domains.py``
+timing models                      every arc within 1.07 ps of the routed block at each        ``make check-views``
+                                   corner (tolerance 10 ps)
+LEF abstract                       size, 275 pins, supply pins and obstructions match          ``make check-lef``
 =================================  ==========================================================  ================================
 
 
 Open
 ----
 
-Every sign-off miss stands in ``signoff/pending`` with its figure. The
-release build runs the whole sign-off again, and this table follows its
-result.
+``signoff/pending`` is empty: nothing failed in the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -63,38 +70,34 @@ result.
    * - Check
      - Figure
      - Reason
-   * - electrical
-     - one SRAM data output over its load limit,
-       ``u_carrier_store.g_cbuf[2].u_cbuf.u_macro/A_DOUT[29]`` at 75.03 fF
-       (68.41 fF typical) against 64 fF, run 010
-     - The second ECO round's setup repair sized the output's only load from
-       ``sg13g2_buf_4`` to ``sg13g2_buf_8`` after load repair had run. The
-       flow of the release now holds the SRAM outputs' loads during timing
-       repair, and its ECO gives any pin that the extraction puts over a
-       limit a larger driver or a buffer beside the pin (run 011's first
-       round left every SRAM output under 64 fF).
-   * - rtl
-     - 2 of 11,574 registers differ between RTL and netlist
-       (``u_equalizer.mu_error[8:7]``), runs 008 to 010
-     - Synthesis ties bits 15 and 14 of the registered error base
-       ``nm_base``, which every entry of its table holds at 0 and 1. The
-       register has no reset and is loaded before it is read, and the bench
-       passes on both netlists. The RTL of the release registers only the
-       low 14 bits, and sign-off's RTL-match check passes on run 011's routed
-       netlist before its ECO.
    * - mutants, at a release
-     - 24 of 30 caught by the main bench alone, 26 needed; 29 of 30 and 16
-       of 20 with the gating probes' extra bench, commit 68591d3
-     - Four survivors change only clock-gate enables (``cir_unit`` word 63,
-       the engine's busy flag), an SRAM read enable during writes and
-       carrier-store reads outside the even positions of Z frames. No port
-       shows them, and sign-off's proof that would replace them does not
-       finish within its minute on this design. The probes of ``tb/gating_probes.sv`` catch
-       all four, but sign-off accepts no bench that reaches inside the design
-       as the main bench, and a release judges the main bench alone. The
-       fifth, a flight-table field that is always written before it is
-       read, is explained in *portofino-demod design review*, section
-       "Surviving mutants".
+     - 25 of 30 caught, 26 needed (mutant check alone, main bench only,
+       ``patience = 10``, run 012 record)
+     - tool: sign-off's proofs that would replace the survivors run under a
+       fixed CPU limit of 20 s, at ``patience = 10`` as at the default, and
+       end without a verdict on this design. Four of the five survivors
+       change only clock-gate enables (``cir_unit`` word 63, the engine's
+       busy flag), an SRAM read enable during writes (``u_fft_delay1``) and
+       carrier-store reads outside the even positions of Z frames, and no
+       port shows them. The probes of ``tb/gating_probes.sv`` catch all
+       four, but a main bench may not reach inside the design, and a release
+       judges the main bench alone. The fifth, a flight-table field that is
+       always written before it is read, cannot change anything (*portofino-demod
+       design review*, section "Surviving mutants"). The row is not in
+       ``signoff/pending``, because the whole run passes the mutant check
+       with the extra bench, and sign-off takes no row under which nothing
+       fails. The extra bench stands in.
+   * - constant nets at their source
+     - one ``sg13g2_nor2`` with both inputs tied drives 32 inputs (run 011)
+     - Synthesis leaves a gate whose inputs are all constant. The floorplan
+       folds only inverters behind tie cells into tie cells, and the ECO
+       sizes the gate up (``sg13g2_nor2_2``). The integration report counts
+       only tie cells, buffers and inverters as constant drivers, so it does
+       not list this gate.
+   * - cheaper clock tree
+     - balancing delay buffers give 49% of the latest flip-flop's 3.30 ns
+       late arrival; ``s_axil_aclk`` has a 24-buffer root chain, run 012
+     - A tree with less balancing delay was not built.
 
 These are not checked in this release:
 
@@ -104,17 +107,18 @@ These are not checked in this release:
   run 008's whole run, and the other five found no violation there.
 * Metal density is not checked, because the block carries no metal fill. The
   chip's fill step and density checks cover the block's area.
-* ``make signoff`` has not been run end to end. Run 011, the first clean
-  build with the fixes of the electrical and rtl rows, reached the first ECO
-  round (extraction: setup -0.050 ns, hold -0.020 ns, 3 pins over their
-  limits, every SRAM output under 64 fF), and a stop then deleted that
-  round's database. The figures of this document are still run 010's.
+* The release run on run 012 has no verdict (see above).
+* Runs 011 and 012 built every stage with ``make`` from an empty build folder
+  and committed files, at eight threads, and a second clone repeated the
+  stages up to routing byte for byte. The ECO rounds, the last ECO stage and
+  the views of run 012 ran once. Run 013, a fresh clone of the release
+  commit, repeats the build, and its record says how far it reached.
 
 
 Known weaknesses of the specification
 -------------------------------------
 
-The first three belong to the algorithm as specified. The reference model
+The first four belong to the algorithm as specified. The reference model
 behaves the same way, so the bench does not flag them.
 
 *Band-edge hold.* Grid points 27 to 36 lie outside the occupied band and hold
@@ -143,6 +147,18 @@ channel are at least six admitted symbols apart. With steps closer than
 that, an estimate whose references span two steps is turned for the later
 step only (*portofino-demod ports and registers*, section "Sample input").
 
+*AFS reference cells.* The block derotates every cell at a gain-reference
+position with the gain-reference phase of ETSI ES 201 980, clause 8.4.4,
+computed from the symbol's index in the transmission frame (0 to 39). The
+sample port carries no position within the transmission super frame, and the
+specification does not treat the AFS reference cells that ES 201 980 defines
+for robustness mode E in fixed symbols of the super frame. In a symbol where
+the transmitter sends a cell of another phase at a gain-reference position,
+that grid point's observation is wrong, and it enters every estimate that
+interpolates from it, up to seven symbols (*portofino-demod specification*,
+section "Carriers and gain references"). Which AFS cells fall on gain-reference
+positions was not worked out for this release.
+
 *No memory test.* The SRAMs' BIST inputs are tied off and the SRAMs are not
 in the scan chains, so the memory arrays have no test access from the block.
 
@@ -150,79 +166,100 @@ in the scan chains, so the memory arrays have no test access from the block.
 Views
 -----
 
-The Makefile builds the views into ``build/flow`` from a clean checkout
-(``make handoff`` runs ``make finish`` and ``make views``). The checksums
-below are those of run 010's files. The release build gives its own.
+``make views`` writes every view from the finished database into
+``build/flow/views``, each in an OpenROAD session of its own
+(``flow/views.tcl``), with a ``SHA256SUMS`` file. The GDS and the SPEF files
+there are links to the finished block's own files. The small views are
+committed under ``views/``, and sign-off's ``rebuilt`` check compares a
+rebuild with them (run 012: 7 of 7 equal). The checksums below are run 012's,
+the release build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 14 46
+   :widths: 18 26 10 10 36
 
    * - View
      - File
      - Make target
-     - SHA-256 (run 010)
+     - Committed
+     - SHA-256 (run 012)
    * - GDS
-     - ``7_finish.gds``
+     - ``portofino_demod.gds``
      - ``finish``
-     - ``88a9e48b96e7eaacc3f301e2275857a00db6d6826b0d4a2b06d2947b47185651``
+     - no
+     - ``af7304d419a5b1ab9265af44d25250876e37f27152931725aa2f980c28d35c09``
    * - LEF abstract
-     - ``7_finish.lef``
-     - ``finish``
-     - ``d5e57dae5be73458d9af427cfb3685882e83a01730a61a63fa1ae7457deb6257``
+     - ``portofino_demod.lef``
+     - ``views``
+     - ``views/``
+     - ``6634f7353d690e518e4622802db2c41eacc28842ff4f0178795efcb0b9c3588b``
    * - Verilog netlist
-     - ``7_finish.v``
-     - ``finish``
-     - ``10953939be550ebfbc7351c0e17033542efc582e612f747f5e1451260f8d3016``
+     - ``portofino_demod.v``
+     - ``views``
+     - no
+     - ``af94cc8cbd6ab90b28c44b842e2066aa9ae2881d9a19c8437ecf82402f8828fa``
+   * - black-box stub
+     - ``portofino_demod_stub.v``
+     - ``views``
+     - ``views/``
+     - ``308a7b7b8bbb962a9041bafb8b49213ea5063092656304f4aa19ae39951cc8f6``
    * - Liberty, slow
-     - ``7_finish_slow.lib``
+     - ``portofino_demod_slow.lib``
      - ``views``
-     - ``d82ac48883ce484306168792a8b37b4b49144b9d4c5531e8be90838c35262cc9``
+     - ``views/``
+     - ``3a497910cfbd3186353749700131d00f9b1268756135f6f3a8f2596e49bba87a``
+   * - Liberty, typical
+     - ``portofino_demod_typ.lib``
+     - ``views``
+     - ``views/``
+     - ``b641954663f9e6a5e3d2b9a109fde6ca8414aea69d7fd420464b00d0f5b565fe``
    * - Liberty, fast
-     - ``7_finish_fast.lib``
+     - ``portofino_demod_fast.lib``
      - ``views``
-     - ``2aa7810819667e327b216eff2dc1d060a83f7d9e9226883a4b648d3d0297f9de``
-   * - SPEF, slow view
-     - ``7_finish_slow.spef``
-     - ``views``
-     - ``c6fd29bfd2e72e5956ff7edd7029343c0ea7fee2c6137f810411546f1eff3266``
-   * - SPEF, fast view
-     - ``7_finish_fast.spef``
-     - ``views``
-     - ``7f119d3d50db378623b5beb3970d086ad5570d942101d3c1419f43e081536f01``
-   * - SPEF, slow, capacitance x 1.12
-     - ``6_2_eco_slow.spef``
-     - ``eco``
-     - ``873a93b0355bf7a0bdb381859ad3b576cfb7890c486f481e4d15f1d337f8e725``
-   * - SPEF, fast, capacitance x 0.88
-     - ``6_2_eco_fast.spef``
-     - ``eco``
-     - ``40356b864c07d093c8e6d90583872369201d63f0beda87be3d451d09c3f5282e``
-   * - SDC, func, resolved on the block
-     - ``7_finish.sdc``
+     - ``views/``
+     - ``ef03ca31d2ea0b54af7cc1b7f8ddbebe4461328107cfede91ebeb11d15dde9a6``
+   * - SPEF, slow (C x 1.12)
+     - ``portofino_demod_slow.spef``
      - ``finish``
-     - ``f883235c0552c8440f78eb0a4c6f9cec4adb2753b729acd2e1351e229fd4b98a``
+     - no
+     - ``2568875819ab50b470ba1b47a5033c8db481e1050b4885ca9d0ca531bf8efb96``
+   * - SPEF, typical
+     - ``portofino_demod_typ.spef``
+     - ``finish``
+     - no
+     - ``8fa78c2f8bf3299ef583a711170a91b41055457e76ccaea62c04940081775fe8``
+   * - SPEF, fast (C x 0.88)
+     - ``portofino_demod_fast.spef``
+     - ``finish``
+     - no
+     - ``192257f675a24642b9825ef05fdd09510e01baef4614d34139f2c9f93fb92f4c``
    * - SDC, func
-     - ``constraints/func.sdc``
-     - in the repository
-     - ``f13a20e50a27ceefa6c632fee026f3bfd51857e96a02f19a1e2ff3b21fbd568a``
+     - ``portofino_demod_func.sdc``
+     - ``views``
+     - ``views/``
+     - ``945bddf5e43a2704c2a1ff2cf8c38e8ebfe5df8ee6b49761c89ddc1b7793430f``
    * - SDC, shift
-     - ``constraints/shift.sdc``
-     - in the repository
-     - ``50787009e29ae7f9e4ccd788908c8a8631df59f1c233649837c1ac9aecd25bf1``
+     - ``portofino_demod_shift.sdc``
+     - ``views``
+     - ``views/``
+     - ``6929e2b21e3cd96cbea7094533af3d02f5bd1f4a5faaa2643b27746485f583ce``
    * - pin order
      - ``doc/pins.txt``
      - ``pin-table``
-     - in the repository
+     - yes
+     -
+   * - scan chain order
+     - ``chain_order.txt``
+     - ``scan-shift``
+     - no
+     -
    * - power at idle, quarter rate and full load
      - the log of ``make check-power``
      - ``check-power``
+     - no
      -
 
-The GDS checksum is the one that run 010's whole sign-off run read. In run
-010 the Liberty views and the two view SPEFs come from the nominal
-extraction, so the SPEF files differ only in their date line. The ECO's
-scaled copies are the capacitance that sign-off times at each corner.
-
-The Makefile builds no Liberty view at the typical corner and no black-box
-stub of the block, and no shift-mode SDC is resolved on the finished block.
+The GDS (120 MB), the netlist (13 MB) and the SPEF files (about 100 MB each)
+are not committed; ``make views`` rebuilds them, and the checksums above
+identify them. The GDS checksum is that of the file that run 012's whole
+sign-off run read.

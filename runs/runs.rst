@@ -7,7 +7,7 @@ at the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.25 ns
 of setup uncertainty; hold is at the fast corner. A dash is a figure that the
 run did not reach.
 ``signoff.csv`` beside this table is written by ``signoff run --record`` from
-the whole sign-off run of run 010.
+the whole sign-off run of run 012.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +120,12 @@ the whole sign-off run of run 010.
      - 0
      - \-
      - 53% of a 4,128.00 x 1,179.36 um die, after the tree
+   * - `012 <012_release_build.rst>`_
+     - 580aa63
+     - run 011's build finished: two ECO rounds, the last ECO stage, GDS, views; whole sign-off run (PASS), own checks; release run cut off
+     - +0.01
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 53.08% of a 4,128.00 x 1,179.36 um die, routed
