@@ -88,12 +88,16 @@ Open
        with the extra bench, and sign-off takes no row under which nothing
        fails. The extra bench stands in.
    * - constant nets at their source
-     - one ``sg13g2_nor2`` with both inputs tied drives 32 inputs (run 011)
-     - Synthesis leaves a gate whose inputs are all constant. The floorplan
-       folds only inverters behind tie cells into tie cells, and the ECO
-       sizes the gate up (``sg13g2_nor2_2``). The integration report counts
-       only tie cells, buffers and inverters as constant drivers, so it does
-       not list this gate.
+     - 18 gates whose inputs are all tied, the largest an ``sg13g2_nor2_1``
+       on 32 inputs (run 013's placed database, read by the integration
+       report's constant-net section)
+     - Synthesis maps each unit on its own and flattens afterwards, so a
+       unit input that the top ties to a constant reaches mapped gates,
+       which nothing folds. The floorplan folds only inverters behind tie
+       cells, and the ECO sizes such a gate up where its load breaks a
+       limit. Run 012's integration report followed constants only through
+       buffers and inverters and listed none of these gates. The report now
+       follows them through every gate whose inputs are all constant.
    * - cheaper clock tree
      - balancing delay buffers give 49% of the latest flip-flop's 3.30 ns
        late arrival; ``s_axil_aclk`` has a 24-buffer root chain, run 012

@@ -20,3 +20,29 @@ detailed placement     12:31           \-
 
 The build was still running when this record was written. Later stages are
 added as they finish.
+
+Constant nets
+-------------
+
+The integration report's constant-net section now follows a constant through
+every gate whose inputs are all constant, where it followed buffers and
+inverters only. Read on this run's ``4_place.odb``, it lists 18 such gates,
+which run 012's report did not show:
+
+::
+
+   Tie cells: 12853 (11451 sg13g2_tiehi, 1402 sg13g2_tielo)
+   Constant nets: 12871, driven by a tie cell or by a gate whose inputs are all constant
+   Largest fanout of a constant net: 32 (_058133_, driven by _120415_, sg13g2_nor2_1)
+   Gates carrying a constant: 18
+     _120415_ (sg13g2_nor2_1) drives 32 loads on _058133_
+     _120719_ (sg13g2_nor2_1) drives 32 loads on _057942_
+     _120613_ (sg13g2_and2_1) drives 31 loads on _057836_
+     _120647_ (sg13g2_nor2b_1) drives 28 loads on _057870_
+     _120648_ (sg13g2_nand2_1) drives 24 loads on _057871_
+
+In ``1_synth.v`` each of them has both inputs on the one ``sg13g2_tielo``
+net. Synthesis maps every unit on its own and flattens the design after, so
+a unit input that the top ties low reaches gates that are already mapped,
+and nothing folds them. The fix belongs in synthesis and needs a new build;
+it is not in this one.

@@ -665,7 +665,7 @@ section "Hold at the fast corner" {
 }
 
 section "Constant nets" {
-    # Follow every tie cell's output through buffers and inverters
+    # Follow every tie cell's output through the gates whose inputs are all constant
     set ties {sg13g2_tiehi 0 sg13g2_tielo 0}
     set constant {}
     set queue {}
@@ -682,23 +682,40 @@ section "Constant nets" {
     while {[llength $queue]} {
         set queue [lassign $queue item]
         lassign $item net driver
+        if {[dict exists $constant [$net getName]]} continue
         set fanout [llength [$net getBTerms]]
+        set loads {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr fanout
-            set load [$iterm getInst]
-            if {![regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} continue
+            lappend loads [$iterm getInst]
+        }
+        dict set constant [$net getName] [list $driver $fanout]
+
+        # Storage cells and macros hold state, so a constant input does not make their output constant
+        foreach load [lsort -unique $loads] {
+            set master [$load getMaster]
+            if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|tie)} [$master getName]]} continue
+            set all_constant 1
+            foreach input [$load getITerms] {
+                if {![$input isInputSignal]} continue
+                set input_net [$input getNet]
+                if {$input_net eq "NULL" || ![dict exists $constant [$input_net getName]]} {
+                    set all_constant 0
+                    break
+                }
+            }
+            if {!$all_constant} continue
             foreach output [$load getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend queue [list [$output getNet] $load]
                 }
             }
         }
-        dict set constant [$net getName] [list $driver $fanout]
     }
     set tie_count [expr {[dict get $ties sg13g2_tiehi] + [dict get $ties sg13g2_tielo]}]
     say "Tie cells: $tie_count ([dict get $ties sg13g2_tiehi] sg13g2_tiehi, [dict get $ties sg13g2_tielo] sg13g2_tielo)"
-    say "Constant nets: [dict size $constant], driven by a tie cell or by a buffer or inverter whose input is constant"
+    say "Constant nets: [dict size $constant], driven by a tie cell or by a gate whose inputs are all constant"
 
     set largest ""
     set worst ""
@@ -720,9 +737,9 @@ section "Constant nets" {
         say "Largest fanout of a constant net: $fanout ($largest, driven by [$driver getName], [[$driver getMaster] getName])"
     }
     if {$worst eq ""} {
-        say "Worst constant driver: none other than tie cells; no buffer or inverter carries a constant"
+        say "Worst constant driver: none other than tie cells; no gate carries a constant"
     } else {
-        say "Buffers and inverters carrying a constant: [llength $gates]"
+        say "Gates carrying a constant: [llength $gates]"
         foreach entry [lrange [lsort -integer -decreasing -index 3 $gates] 0 9] {
             lassign $entry name driver master fanout
             say "  $driver ($master) drives $fanout loads on $name"
