@@ -42,7 +42,19 @@ which run 012's report did not show:
      _120648_ (sg13g2_nand2_1) drives 24 loads on _057871_
 
 In ``1_synth.v`` each of them has both inputs on the one ``sg13g2_tielo``
-net. Synthesis maps every unit on its own and flattens the design after, so
-a unit input that the top ties low reaches gates that are already mapped,
-and nothing folds them. The fix belongs in synthesis and needs a new build;
-it is not in this one.
+net. Synthesis maps every module instance on its own and flattens the design
+after, so a module input that its parent ties low reaches gates that are
+already mapped, and nothing folds them. ``fft_engine`` ties the ``rotate``
+input of four of its eight ``fft_stage`` instances low, and each stage steers
+32 data bits with it, which fits the fanouts above. Which module each gate
+came from was not traced.
+
+A trial synthesis with Yosys's ``opt_hier`` and ``opt -full`` after the
+coarse step gave 73,778 cells against 75,875 and 11,506 flip-flops against
+11,516. Against this run's netlist, 19 named registers were gone (15 bits
+of the ages of the engine's first two tokens, and ``cr_seed[15]``,
+``mu_seed[15]``, ``nm_seed[15]`` and ``mu_error[8]`` of the equalizer) and
+``u_equalizer.correction[24]`` was new. Sign-off's RTL match would
+then need the RTL to state those registers as the ``mu_error`` change did,
+so the trial was not taken into the flow. Any fix changes the netlist and
+needs a new build; it is not in this one.
