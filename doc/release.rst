@@ -88,16 +88,19 @@ Open
        with the extra bench, and sign-off takes no row under which nothing
        fails. The extra bench stands in.
    * - constant nets at their source
-     - 18 gates whose inputs are all tied, the largest an ``sg13g2_nor2_1``
-       on 32 inputs (run 013's placed database, read by the integration
-       report's constant-net section)
-     - Synthesis maps each unit on its own and flattens afterwards, so a
-       unit input that the top ties to a constant reaches mapped gates,
-       which nothing folds. The floorplan folds only inverters behind tie
-       cells, and the ECO sizes such a gate up where its load breaks a
-       limit. Run 012's integration report followed constants only through
-       buffers and inverters and listed none of these gates. The report now
-       follows them through every gate whose inputs are all constant.
+     - run 012: 14 gates whose inputs are all tied, the largest an
+       ``sg13g2_nor2_1`` on 32 inputs, besides 4 buffers on constant output
+       ports (read on run 013's placed database by the integration report's
+       constant-net section)
+     - Synthesis maps each module instance on its own and flattens
+       afterwards, so a constant that a parent ties to a child's input
+       reaches mapped gates, which nothing folded. Run 012's floorplan
+       folded only inverters behind tie cells, and its integration report
+       followed constants only through buffers and inverters, so it listed
+       none of these gates. The floorplan now folds every gate whose inputs
+       are all tied into a tie cell of its output value (``fold_constant_gates``
+       in ``flow/common.tcl``), which left none on a trial floorplan of run
+       013's netlist. No build of the release has it yet: run 014 builds it.
    * - cheaper clock tree
      - balancing delay buffers give 49% of the latest flip-flop's 3.30 ns
        late arrival; ``s_axil_aclk`` has a 24-buffer root chain, run 012

@@ -131,43 +131,93 @@ proc repair_setup {margin args} {
     }
 }
 
-# Replace each inverter whose input a tie cell drives by a tie cell of the other value on the inverter's output net
-proc fold_constant_inverters {} {
+# Replace each gate whose inputs all come from tie cells by a tie cell of its output value
+proc fold_constant_gates {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set other [dict create sg13g2_tielo [list sg13g2_tiehi L_HI] sg13g2_tiehi [list sg13g2_tielo L_LO]]
+    set tie_value {sg13g2_tielo 0 sg13g2_tiehi 1}
+    set tie_cell {0 {sg13g2_tielo L_LO} 1 {sg13g2_tiehi L_HI}}
     set folded 0
-    foreach tie [$block getInsts] {
-        set master [[$tie getMaster] getName]
-        if {![dict exists $other $master]} continue
-        lassign [dict get $other $master] new_master new_pin
-        foreach tie_iterm [$tie getITerms] {
-            set net [$tie_iterm getNet]
-            if {![$tie_iterm isOutputSignal] || $net eq "NULL"} continue
-            foreach load [$net getITerms] {
-                set inv [$load getInst]
-                if {![$load isInputSignal] || ![string match sg13g2_inv_* [[$inv getMaster] getName]]} continue
-                set out [$inv findITerm Y]
-                set out_net [$out getNet]
-                if {$out_net eq "NULL" || [$out_net isSpecial]} continue
-                $load disconnect
-                $out disconnect
-                set name [$inv getName]
-                odb::dbInst_destroy $inv
-                set new [odb::dbInst_create $block [$db findMaster $new_master] ${name}_tie]
-                [$new findITerm $new_pin] connect $out_net
-                incr folded
+    set changed 1
+    while {$changed} {
+        set changed 0
+
+        # Collect the constant nets and their values
+        set value {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $tie_value $master]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    dict set value [[$iterm getNet] getName] [dict get $tie_value $master]
+                }
             }
+        }
+
+        # Find the gates whose every input is on a constant net
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|tie)} [$master getName]]} continue
+            set inputs {}
+            set outputs {}
+            set all_constant 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {$net eq "NULL" || ![dict exists $value [$net getName]]} {
+                        set all_constant 0
+                        break
+                    }
+                    dict set inputs [[$iterm getMTerm] getName] [dict get $value [$net getName]]
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    lappend outputs $iterm
+                }
+            }
+            if {!$all_constant || [llength $inputs] == 0 || [llength $outputs] != 1} continue
+            set out [lindex $outputs 0]
+            set out_net [$out getNet]
+
+            # A buffer on a constant output port stays, so that no tie cell drives a port
+            if {[$out_net isSpecial] || [llength [$out_net getBTerms]] > 0} continue
+
+            # Evaluate the output's Liberty function
+            set cell [sta::find_liberty_cell [$master getName]]
+            set function [[$cell find_liberty_port [[$out getMTerm] getName]] function]
+            set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $inputs &]}]
+            set expression [string map {+ | * &} [subst $expression]]
+            set result [expr "($expression) ? 1 : 0"]
+
+            # Put a tie cell of that value in the gate's place
+            lassign [dict get $tie_cell $result] new_master new_pin
+            set name [$inst getName]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $inst
+            set new [odb::dbInst_create $block [$db findMaster $new_master] ${name}_tie]
+            [$new findITerm $new_pin] connect $out_net
+            incr folded
+            set changed 1
+        }
+    }
+
+    # Remove the tie cells left without a load
+    foreach inst [$block getInsts] {
+        if {![dict exists $tie_value [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
             if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-                # The tie cell now drives nothing
-                $tie_iterm disconnect
-                odb::dbInst_destroy $tie
+                $iterm disconnect
+                odb::dbInst_destroy $inst
                 odb::dbNet_destroy $net
                 break
             }
         }
     }
-    puts "constant inverters folded into tie cells: $folded"
+    puts "constant gates folded into tie cells: $folded"
     return $folded
 }
 

@@ -25,11 +25,11 @@ source flow/$design/floorplan.tcl
 # Done ahead of the power grid, because scan_replace fails on IHP once the grid exists.
 scan_replace
 
-# Fold inverters of constants into tie cells of the other value. Synthesis maps the constant 1 at the reset pin
-# of each flip-flop without a reset as an sg13g2_inv_1 behind a tie-low cell, one per register group: in run 009
-# two of them drove 82 and 79 inputs and broke the slew limit at sign-off. With the inverter gone, the tie cells
-# below serve each load from beside it.
-fold_constant_inverters
+# Fold gates of constants into tie cells. Synthesis maps each module instance on its own, so a constant that a
+# parent ties to a child's input reaches mapped gates: in run 009 two inverters behind a tie-low cell drove 82 and
+# 79 inputs, and run 013's placed block had 14 more gates with all inputs tied, up to 32 loads each. Each such
+# gate becomes a tie cell of its output value, and the tie cells below then serve each load from beside it.
+fold_constant_gates
 
 # Spread tie cells to their loads
 repair_tie_fanout sg13g2_tiehi/L_HI
