@@ -1,5 +1,5 @@
-Fresh-clone rebuild of the release commit
-=========================================
+Fresh-clone rebuild of run 012's commit
+=======================================
 
 Run 013 repeats the release build from a fresh clone of commit 57c3755 into
 an empty build folder, with ``make handoff`` at eight threads, on a machine
@@ -9,17 +9,36 @@ that held none of run 012's files. It checks that ``make`` alone gives run
 Stages
 ------
 
-=====================  ==============  ==================================
-stage                  finished (UTC)  result
-=====================  ==============  ==================================
-synthesis              12:21           \-
-floorplan and grid     12:21           \-
-global placement       12:29           \-
-detailed placement     12:31           \-
-=====================  ==============  ==================================
+The stages through global routing and its repair gave run 011's figures to
+the last digit. Detailed routing did not: ``6_route.odb`` differs from run
+011's (SHA-256 ``9fd94a529310a33e...`` against ``003e3241e212c89e...``),
+two more nets break the antenna rule, and the extracted setup slack is
+0.028 ns better. Hold, the pins over their limits and the largest SRAM
+output load are run 011's.
 
-The build was still running when this record was written. Later stages are
-added as they finish.
+=====================  ==============  ==============================  ==============================
+stage                  finished (UTC)  run 013                         run 011
+=====================  ==============  ==============================  ==============================
+synthesis              12:21           75,875 cells                    75,875 cells
+global placement       12:29           -0.832 ns, TNS -39.377 ns       -0.832 ns, TNS -39.4 ns
+detailed placement     12:31           -0.861 ns, TNS -47.921 ns       -0.861 ns, TNS -47.9 ns
+clock tree and repair  12:47           0.000 ns                        0.000 ns
+global route, repair   \-              -0.096 ns, TNS -0.283 ns        -0.096 ns, TNS -0.28 ns
+detailed route         14:04           16 antenna nets                 14 antenna nets
+routed, extracted      14:04           -0.547 ns, TNS -2.960 ns;       -0.575 ns, TNS -2.66 ns;
+                                       hold -0.065 ns; 36 pins over    hold -0.065 ns; 36 pins over
+=====================  ==============  ==============================  ==============================
+
+The first ECO round then started from ``setup -0.547 ns, hold -0.065 ns, 36
+pins over limits, 16 antenna nets``, and fixed 319 cells against run 011's
+322.
+
+Run 011's build and the second clone that repeated it byte for byte ran on
+another machine. This one has an ``Intel(R) Xeon(R) Processor @ 2.00GHz``
+with 15 cores, and run 014 ran beside run 013 from 13:13, so the two
+together asked for 16 threads. What makes detailed routing differ here was
+not traced. A fresh clone therefore repeats the stages through global
+routing exactly, and the routed block only closely.
 
 Constant nets
 -------------

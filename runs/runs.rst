@@ -129,3 +129,21 @@ the whole sign-off run of run 012.
      - 0
      - 0
      - 53.08% of a 4,128.00 x 1,179.36 um die, routed
+   * - `013 <013_fresh_clone.rst>`_
+     - 57c3755
+     - first ECO round, running
+     - -0.55 (routed)
+     - -2.96 (routed)
+     - -0.07 (routed)
+     - 0
+     - \-
+     - fresh clone of run 012's commit on another machine
+   * - `014 <014_constant_folding.rst>`_
+     - 60bbbe4
+     - first ECO round, running
+     - -0.20 (routed)
+     - -0.91 (routed)
+     - -0.15 (routed)
+     - 0
+     - \-
+     - constant gates folded at the floorplan

@@ -1,0 +1,47 @@
+Clean build with constant gates folded
+======================================
+
+Run 014 builds commit 60bbbe4 from a fresh clone into an empty build folder,
+with ``make handoff`` at eight threads. It differs from run 012's flow only
+in the floorplan, which now folds every gate whose inputs are all tied into
+a tie cell of its output value. Run 013 ran beside it on the same machine.
+
+Stages
+------
+
+The floorplan folded 20 gates into tie cells, the 6 inverters that run
+013's floorplan folded and 14 gates with all inputs tied, and the
+utilization stayed at 48%. From placement on, the block differs from run
+013's.
+
+=====================  ==============  ==============================  ==============================
+stage                  finished (UTC)  run 014                         run 013
+=====================  ==============  ==============================  ==============================
+synthesis              13:17           75,875 cells                    75,875 cells
+floorplan and grid     13:18           20 gates folded                 6 inverters folded
+global placement       13:29           -0.480 ns, TNS -1.963 ns        -0.832 ns, TNS -39.377 ns
+detailed placement     13:31           -0.265 ns, TNS -3.817 ns        -0.861 ns, TNS -47.921 ns
+clock tree and repair  13:48           0.000 ns                        0.000 ns
+global route, repair   \-              -0.375 ns, TNS -2.163 ns        -0.096 ns, TNS -0.283 ns
+detailed route         15:13           16 antenna nets                 16 antenna nets
+routed, extracted      15:16           -0.200 ns, TNS -0.914 ns;       -0.547 ns, TNS -2.960 ns;
+                                       hold -0.146 ns; 4 pins over     hold -0.065 ns; 36 pins over
+=====================  ==============  ==============================  ==============================
+
+Global routing had no overflow (Metal2 41%, Metal3 49%, Metal4 7%, Metal5
+17% of their resources). The repair after it stopped at -0.375 ns on
+``u_fft_engine.u_mult3``: from ``negate_re`` through the output adder to
+``out_im[20]``, 7.1 ns of logic between clock arrivals of 3.26 and
+10.93 ns. The extraction of the routed block read better than that
+estimate, as it did in earlier runs. Of the four pins over their limits,
+two are data outputs of ``g_cbuf[0]``, the worst ``rdata[35]`` at 74.55 fF
+against 64 fF, and the first ECO round gave each of them an
+``sg13g2_buf_4`` beside the pin:
+
+::
+
+   eco: start setup -0.200 ns, hold -0.146 ns, 4 pins over limits, 16 antenna nets
+   eco: diodes on 16 nets
+   eco: u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[35], driven by RM_IHPSG13_1P_512x64_c2_bm_bist u_carrier_store.g_cbuf\[0\].u_cbuf.u_macro, gets sg13g2_buf_4 beside the driver
+   eco: u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[42], driven by RM_IHPSG13_1P_512x64_c2_bm_bist u_carrier_store.g_cbuf\[0\].u_cbuf.u_macro, gets sg13g2_buf_4 beside the driver
+
