@@ -116,7 +116,13 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
 } else {
     repair_timing -hold -hold_margin $skew_hold_margin
 }
+# Estimate the wires from placement for this repair, then take the extraction back for the checks. The global
+# routes read back from the routed database can miss pins of nets that the rounds touched, and repair_design
+# then stops (RSZ-0074 on net28668 in run 013).
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_spef -corner slow $build/${eco_from}_slow.spef
+read_spef -corner fast $build/${eco_from}_fast.spef
 fix_electrical_violators
 check_electrical ${eco_to}_repaired
 if {[info exists ::env(ECO_SKEW_NO_ROUTE)] && $::env(ECO_SKEW_NO_ROUTE)} exit
