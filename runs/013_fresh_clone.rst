@@ -30,8 +30,49 @@ routed, extracted      14:04           -0.547 ns, TNS -2.960 ns;       -0.575 ns
 =====================  ==============  ==============================  ==============================
 
 The first ECO round then started from ``setup -0.547 ns, hold -0.065 ns, 36
-pins over limits, 16 antenna nets``, and fixed 319 cells against run 011's
-322.
+pins over limits, 16 antenna nets``, fixed 319 cells against run 011's 322,
+and took 71 minutes against 137. Its extraction read better than run 012's
+first round:
+
+=====================  ==============================  ==============================
+after round 1          run 013                         run 012
+=====================  ==============================  ==============================
+setup                  met (+0.006 ns with sign-off's  -0.050 ns
+                       cell views)
+hold                   -0.012 ns                       -0.020 ns
+pins over a limit      11                              3
+largest SRAM load      62.14 fF                        under 64 fF
+antenna nets           0                               0
+=====================  ==============================  ==============================
+
+The second round, with setup met at its start, repaired hold only (14
+cells, 12 nets routed again), and its extraction read setup met, hold
++0.028 ns and one pin over a limit.
+
+The last ECO stage then stopped in its load repair:
+
+::
+
+   eco_skew: start setup 0.005 ns, hold 0.028 ns, 1 pins over limits, 0 antenna nets
+   eco_skew: 0 SRAM read captures and 0 other endpoints miss setup
+   eco: wire53526 sg13g2_buf_1 -> sg13g2_buf_16 for net53516
+   eco_skew: 0 clock pins skewed
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place28669/X' and net 'net28668' at grid (1170000, 882000): found route to 1 pins, expected 3
+   Error: eco_skew.tcl, 119 RSZ-0074
+
+``make handoff`` from the fresh clone therefore failed after 253 minutes.
+``net28668`` is none of the nets that the stage had edited. Its global route,
+read back from the routed database, reached 1 of the 3 pins that the
+resizer expected, so
+``repair_design``, which estimates wires from the global routes while the
+routing is open for edits, could not build it. Run 012's stage had not met
+such a net. Commit ceadc88 runs that repair on placement estimates and reads
+the extraction back before the stage's own checks. On run 013's
+``6_2_eco.odb``, without routing, the stage then repaired 8 nets with one
+buffer and ended with no pin over a limit. The SPEF read back warns that
+three pins of ``net53249``, which the new buffer split, are no longer on
+it; the extraction after the stage times the new nets. The stage was then
+run again in run 013's clone with that change.
 
 Run 011's build and the second clone that repeated it byte for byte ran on
 another machine. This one has an ``Intel(R) Xeon(R) Processor @ 2.00GHz``

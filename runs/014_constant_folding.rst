@@ -45,3 +45,25 @@ against 64 fF, and the first ECO round gave each of them an
    eco: u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[35], driven by RM_IHPSG13_1P_512x64_c2_bm_bist u_carrier_store.g_cbuf\[0\].u_cbuf.u_macro, gets sg13g2_buf_4 beside the driver
    eco: u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[42], driven by RM_IHPSG13_1P_512x64_c2_bm_bist u_carrier_store.g_cbuf\[0\].u_cbuf.u_macro, gets sg13g2_buf_4 beside the driver
 
+
+First ECO round
+---------------
+
+The round fixed 239 cells and routed 477 nets again. Its extraction read
+hold -0.054 ns, but setup fell from -0.200 to -0.341 ns:
+
+::
+
+   Startpoint: u_fft_engine.eo_pos[2]_reg
+   Endpoint: u_pilot_unit.phase_a[8]_reg
+      0.74    3.24 ^ u_fft_engine.eo_pos[2]_reg/Q (sg13g2_sdfrbpq_1)
+      1.47    4.71 ^ hold54087/X (sg13g2_dlygate4sd3_1)
+      0.59    5.29 ^ place33974/X (sg13g2_buf_4)
+   ...
+     -0.34   slack (VIOLATED)
+
+The round's hold repair put a delay cell of 1.47 ns on the output of
+``eo_pos[2]``, ahead of a branch that leads to a setup-critical path into
+the pilot unit's phase register. Whether the round's own estimate showed
+the setup loss was not read. The second round, which repairs setup by
+sizing alone, was running when this record was written.

@@ -6,7 +6,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 The picture and the figures below are run 012's (runs/012_release_build.rst), the release build: the clean `make` build of run 011, whose stages up to routing a second clone of commit f434031 repeated byte for byte, finished by the two ECO rounds and the last ECO stage of commit 580aa63, with the views of commit 57c3755.
 
-The block is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 012 read SIGNOFF PASS (29 checks passed; lock, frozen, levels, faults and record not applicable), and `signoff/pending` is empty. The project's own checks passed on the same database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** The release run on run 012 was cut off when its machine stopped, and the build folder was lost with it. A release judges the mutants with the main bench alone, and that check, run on its own at the same RTL and bench, catches 25 of the 30 drawn mutants where 26 are needed. The five survivors change no port, and sign-off's proofs that would replace them stop at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). Run 013, a fresh-clone rebuild of commit 57c3755, repeats run 012's build (runs/013_fresh_clone.rst). The commit that the README's figures describe is the one that carries this text, on top of the flow of commit 580aa63 and the views of commit 57c3755. Later commits fold gates of constants at the floorplan (doc/release.rst, section "Open"), so `make` at the head of the history builds another netlist from the floorplan on; run 014, a clean build of that flow from a fresh clone, was started and its record (runs/014_constant_folding.rst) says how far it reached.
+The block is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 012 read SIGNOFF PASS (29 checks passed; lock, frozen, levels, faults and record not applicable), and `signoff/pending` is empty. The project's own checks passed on the same database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** The release run on run 012 was cut off when its machine stopped, and the build folder was lost with it. A release judges the mutants with the main bench alone, and that check, run on its own at the same RTL and bench, catches 25 of the 30 drawn mutants where 26 are needed. The five survivors change no port, and sign-off's proofs that would replace them stop at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). Run 013, a fresh-clone rebuild of commit 57c3755, repeats run 012's build (runs/013_fresh_clone.rst). The commit that the README's figures describe is the one that carries this text, on top of the flow of commit 580aa63 and the views of commit 57c3755. Later commits fold gates of constants at the floorplan (doc/release.rst, section "Open") and let the last ECO stage's load repair estimate wires from placement (runs/013_fresh_clone.rst), so `make` at the head of the history builds another netlist from the floorplan on; run 014, a clean build of that flow from a fresh clone, was started and its record (runs/014_constant_folding.rst) says how far it reached.
 
 | target | limit | measured | run |
 |---|---|---|---|
