@@ -100,7 +100,9 @@ Open
        none of these gates. The floorplan now folds every gate whose inputs
        are all tied into a tie cell of its output value (``fold_constant_gates``
        in ``flow/common.tcl``), which left none on a trial floorplan of run
-       013's netlist. No build of the release has it yet: run 014 builds it.
+       013's netlist. Run 014 built it from a fresh clone, and its two ECO
+       rounds ended at -0.551 ns of setup (run record *Clean build with
+       constant gates folded*), so no signed-off build has it yet.
    * - cheaper clock tree
      - balancing delay buffers give 49% of the latest flip-flop's 3.30 ns
        late arrival; ``s_axil_aclk`` has a 24-buffer root chain, run 012

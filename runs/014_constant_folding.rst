@@ -65,5 +65,37 @@ hold -0.054 ns, but setup fell from -0.200 to -0.341 ns:
 The round's hold repair put a delay cell of 1.47 ns on the output of
 ``eo_pos[2]``, ahead of a branch that leads to a setup-critical path into
 the pilot unit's phase register. Whether the round's own estimate showed
-the setup loss was not read. The second round, which repairs setup by
-sizing alone, was running when this record was written.
+the setup loss was not read.
+
+Second round and the last stage
+-------------------------------
+
+The second round repaired setup by sizing alone and hold again. Its
+extraction read hold +0.025 ns and no pin over a limit, but setup fell to
+-0.551 ns on five endpoints, all from ``u_fft_engine.eo_pos[7]`` into
+``u_pilot_unit.phase_a``:
+
+::
+
+      0.51    3.00 ^ u_fft_engine.eo_pos[7]_reg/Q (sg13g2_sdfrbpq_1)
+      0.65    3.65 ^ hold54066/X (sg13g2_buf_1)
+      0.37    4.02 ^ place33939/X (sg13g2_buf_8)
+      1.26    5.28 ^ hold54248/X (sg13g2_dlygate4sd3_1)
+      0.42    5.70 ^ place33937/X (sg13g2_buf_8)
+   ...
+     -0.55   slack (VIOLATED)
+
+Both rounds put hold cells on the engine's output position bus ahead of the
+branch into the pilot unit's phase decode, so hold repair and setup pull on
+the same nets there. The last ECO stage, at commit 60bbbe4, then stopped as
+run 013's had:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_102488_/Y' and net '_038615_' at grid (2408400, 385200): found route to 1 pins, expected 2
+   Error: eco_skew.tcl, 119 RSZ-0074
+
+``make handoff`` failed after 258 minutes. The run was not taken further.
+Its setup after the rounds is worse than at routing, so the cause, hold
+cells on shared nets of ``eo_pos``, needs a fix in the rounds before the
+stage is run again.

@@ -140,10 +140,10 @@ the whole sign-off run of run 012.
      - fresh clone of run 012's commit on another machine
    * - `014 <014_constant_folding.rst>`_
      - 60bbbe4
-     - first ECO round, running
-     - -0.20 (routed)
-     - -0.91 (routed)
-     - -0.15 (routed)
+     - second ECO round; the last ECO stage stopped (RSZ-0074)
+     - -0.55
+     - -1.78
+     - +0.03
      - 0
      - \-
      - constant gates folded at the floorplan
