@@ -72,7 +72,25 @@ the extraction back before the stage's own checks. On run 013's
 buffer and ended with no pin over a limit. The SPEF read back warns that
 three pins of ``net53249``, which the new buffer split, are no longer on
 it; the extraction after the stage times the new nets. The stage was then
-run again in run 013's clone with that change.
+run again in run 013's clone with that change:
+
+::
+
+   eco_skew: start setup 0.005 ns, hold 0.028 ns, 1 pins over limits, 0 antenna nets
+   eco_skew: 0 SRAM read captures and 0 other endpoints miss setup
+   eco_skew: 0 clock pins skewed
+   6_3_skew_repaired: 0 pins over their slew or load limit (slow corner); SRAM outputs' largest load 62.14 fF on u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[21]
+   eco_skew: 9 cells new, resized or fixed
+   eco_skew: 4 nets to route again
+   6_3_skew_extracted: WNS 0.000 ns, TNS 0.000 ns (slow corner, func)
+   6_3_skew_extracted: hold worst slack 0.028 ns (fast corner, func)
+   6_3_skew_extracted: 0 pins over their slew or load limit (slow corner); SRAM outputs' largest load 62.14 fF on u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[21]
+
+The stage and its extraction took about an hour and ended at 17:51 with the flow's extraction
+clean, as run 012's did (hold +0.029 ns there). The finished block's GDS was
+written, and its extraction and views were still running when this record
+was written. Sign-off was not run on run 013, so it does not yet show that a
+fresh clone reproduces run 012's sign-off figures.
 
 Run 011's build and the second clone that repeated it byte for byte ran on
 another machine. This one has an ``Intel(R) Xeon(R) Processor @ 2.00GHz``

@@ -131,10 +131,10 @@ the whole sign-off run of run 012.
      - 53.08% of a 4,128.00 x 1,179.36 um die, routed
    * - `013 <013_fresh_clone.rst>`_
      - 57c3755
-     - first ECO round, running
-     - -0.55 (routed)
-     - -2.96 (routed)
-     - -0.07 (routed)
+     - last ECO stage (rerun with ceadc88's change), GDS
+     - 0.00
+     - 0.00
+     - +0.03
      - 0
      - \-
      - fresh clone of run 012's commit on another machine
