@@ -87,10 +87,14 @@ run again in run 013's clone with that change:
    6_3_skew_extracted: 0 pins over their slew or load limit (slow corner); SRAM outputs' largest load 62.14 fF on u_carrier_store.g_cbuf\[0\].u_cbuf.rdata[21]
 
 The stage and its extraction took about an hour and ended at 17:51 with the flow's extraction
-clean, as run 012's did (hold +0.029 ns there). The finished block's GDS was
-written, and its extraction and views were still running when this record
-was written. Sign-off was not run on run 013, so it does not yet show that a
-fresh clone reproduces run 012's sign-off figures.
+clean, as run 012's did (hold +0.029 ns there). ``make handoff`` then wrote the
+finished block and its views at 18:00. Against the views committed from run
+012, the LEF abstract and the black-box stub are the same file, and the
+three Liberty models and both SDC views differ. The SDC views set the port
+delays against the clock pin of a reference register that the constraints
+choose by the clock arrivals (``u_fft_engine.u_line1.mem_wdata[32]`` here),
+and that choice follows the routed tree. Sign-off was not run on run 013, so
+it does not show that a fresh clone reproduces run 012's sign-off figures.
 
 Run 011's build and the second clone that repeated it byte for byte ran on
 another machine. This one has an ``Intel(R) Xeon(R) Processor @ 2.00GHz``

@@ -131,7 +131,7 @@ the whole sign-off run of run 012.
      - 53.08% of a 4,128.00 x 1,179.36 um die, routed
    * - `013 <013_fresh_clone.rst>`_
      - 57c3755
-     - last ECO stage (rerun with ceadc88's change), GDS
+     - finished block and views (last ECO stage rerun with ceadc88's change)
      - 0.00
      - 0.00
      - +0.03
