@@ -49,8 +49,8 @@ place_inputs := $(COMMON) $(SDC) flow/place_detail.tcl $(BUILD)/4_1_global.odb
 cts_inputs := $(COMMON) $(SDC) flow/cts.tcl $(BLOCK)/clock.tcl $(BUILD)/4_place.odb
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
 finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_3_skew.odb
-eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
-skew_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_skew.tcl flow/eco_electrical.tcl $(BUILD)/6_2_eco.odb
+eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
+skew_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_hold.tcl $(BUILD)/6_2_eco.odb
 
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE

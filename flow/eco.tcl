@@ -53,6 +53,8 @@ if {$eco_antennas} {
     puts "eco: diodes on [llength [lsort -unique $diode_nets]] nets"
 }
 global_route -start_incremental
+source flow/eco_hold.tcl
+eco_parasitics $eco_from
 
 # Block edits, which list the nets they touched in eco_nets
 set eco_nets $diode_nets
@@ -63,6 +65,10 @@ foreach net [lsort -unique $eco_nets] {
     }
 }
 puts "eco: [llength [lsort -unique $eco_nets]] nets to route again"
+eco_parasitics $eco_from
+eco_slacks eco_edited
+report_stage ${eco_to}_edited
+if {[info exists ::env(ECO_NO_ROUTE)] && $::env(ECO_NO_ROUTE)} exit
 
 # Route the touched nets
 # A few cells that the repair added can crowd their tiles. Let the detailed router settle what is left there.

@@ -11,6 +11,7 @@
 # A stage that starts with every check met edits nothing and keeps 6_2_eco as it is.
 
 source flow/common.tcl
+source flow/eco_hold.tcl
 set eco_from [expr {[info exists ::env(ECO_SKEW_FROM)] ? $::env(ECO_SKEW_FROM) : "6_2_eco"}]
 set eco_to 6_3_skew
 set dry_run [expr {[info exists ::env(ECO_SKEW_DRY)] && $::env(ECO_SKEW_DRY)}]
@@ -20,6 +21,7 @@ set skew_launch_slack 1.0
 set skew_hold_slack 0.5
 set skew_buffer sg13g2_buf_1
 set skew_hold_margin 0.02
+set skew_setup_margin 0.05
 
 read_db $build/$eco_from.odb
 set ::clock_tree_built 1
@@ -72,6 +74,7 @@ puts "eco_skew: [llength $candidates] SRAM read captures and $others other endpo
 if {!$dry_run} {
     remove_fillers
     global_route -start_incremental
+    eco_parasitics $eco_from
 }
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -109,13 +112,18 @@ if {$dry_run} exit
 puts "eco_skew: $skewed clock pins skewed"
 report_stage ${eco_to}_skewed
 
-# Setup misses that remain, by sizing alone with the SRAM outputs' loads held as in the ECO rounds, then hold,
-# then slew and load, on what changed
+# Setup misses that remain, by sizing alone with the SRAM outputs' loads held as in the ECO rounds, then hold with
+# a setup margin and at the endpoints as in the rounds, then slew and load, on what changed
+eco_parasitics $eco_from
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-    repair_timing_stage 0 $skew_hold_margin -skip_buffering
-} else {
-    repair_timing -hold -hold_margin $skew_hold_margin
+    hold_sram_output_loads 1
+    repair_setup 0 -skip_buffering
+    hold_sram_output_loads 0
 }
+eco_parasitics $eco_from
+repair_timing -hold -hold_margin $skew_hold_margin -setup_margin $skew_setup_margin
+eco_parasitics $eco_from
+repair_hold_endpoints $skew_hold_margin $skew_setup_margin skew
 # Estimate the wires from placement for this repair, then take the extraction back for the checks. The global
 # routes read back from the routed database can miss pins of nets that the rounds touched, and repair_design
 # then stops (RSZ-0074 on net28668 in run 013).

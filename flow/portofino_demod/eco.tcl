@@ -134,14 +134,19 @@ proc fix_electrical_violators {} {
     return $fixed
 }
 fix_electrical_violators
+eco_parasitics $eco_from
+eco_slacks eco_electrical
 
 # Setup and hold, with the SRAM data outputs' nets and loads held as repair_design left them. A round that starts
 # with setup met repairs hold only: run 010's second round, at +0.182 ns, sized up the only load of an SRAM output
 # for a margin of 0.2 ns and took that output over its load limit.
 # A later round may size the buffers that an earlier one put beside SRAM outputs: they drive the long wire, and
 # their own input adds only a few fF to the short net on the SRAM pin.
+# Hold repair keeps the setup margin (flow/eco_hold.tcl), and the endpoints that it leaves get delay cells of their own.
 if {$eco_round == 1} {
-    repair_timing_stage $eco_setup_margin $eco_hold_margin -skip_buffering
+    hold_sram_output_loads 1
+    repair_setup $eco_setup_margin -skip_buffering
+    hold_sram_output_loads 0
 } elseif {$eco_setup_slack < 0} {
     hold_sram_output_loads 1
     foreach inst [$block getInsts] {
@@ -149,16 +154,23 @@ if {$eco_round == 1} {
     }
     repair_setup $eco_setup_margin -skip_buffering
     hold_sram_output_loads 0
-    repair_timing -hold -hold_margin $eco_hold_margin
 } else {
     puts "eco: setup met at the start of round $eco_round, hold repair only"
-    repair_timing_stage "" $eco_hold_margin
 }
+eco_parasitics $eco_from
+eco_slacks eco_setup
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+eco_parasitics $eco_from
+eco_slacks eco_hold
+repair_hold_endpoints $eco_hold_margin $eco_setup_margin $eco_round
 
 # Slew and load again on what timing repair changed, then the count that the round ends with
+eco_parasitics $eco_from
+eco_slacks eco_timing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 fix_electrical_violators
 check_electrical ${eco_to}_repaired
+eco_slacks eco_design
 
 # Lock the unchanged cells, so that only new and resized cells move in legalization.
 set locked {}
