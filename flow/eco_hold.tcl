@@ -60,12 +60,15 @@ proc repair_hold_endpoints {hold_margin setup_margin tag} {
     set inserted 0
     set mended 0
     set left 0
-    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -scene fast]
+    # Note the endpoints first: edits free the path ends that find_timing_paths returns
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -scene fast] {
+        lappend ends [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
     puts "eco_hold: [llength $ends] endpoints under a hold slack of $hold_margin ns"
-    foreach path_end $ends {
-        set pin [get_property $path_end endpoint]
+    foreach end $ends {
+        lassign $end pin hold
         set name [get_full_name $pin]
-        set hold [get_property $path_end slack]
         if {[get_cells -quiet -of_objects $pin] eq ""} {
             puts "eco_hold: $name is a port, left at [format %.3f $hold] ns"
             incr left
@@ -88,9 +91,13 @@ proc repair_hold_endpoints {hold_margin setup_margin tag} {
             insert_buffer -buffer_cell $hold_delay_cell -net [$net getName] -load_pins [list [$iterm getName /]] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name $buffer_name -net_name eco_hold_net_${tag}_$inserted
-            set inst [$block findInst $buffer_name]
-            if {$inst eq "NULL"} {
-                error "eco_hold: insert_buffer made no $buffer_name"
+            # With one load pin insert_buffer takes neither name, so the new cell is found as the pin's driver
+            set inst ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { set inst [$other getInst] }
+            }
+            if {$inst eq "" || [[$inst getMaster] getName] ne $hold_delay_cell} {
+                error "eco_hold: no $hold_delay_cell drives $name after insert_buffer"
             }
             incr inserted
             if {[get_property $pin slack_max] < $setup_margin} {
