@@ -7,7 +7,7 @@ at the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.25 ns
 of setup uncertainty; hold is at the fast corner. A dash is a figure that the
 run did not reach.
 ``signoff.csv`` beside this table is written by ``signoff run --record`` from
-the whole sign-off run of run 012.
+the whole sign-off run of run 015.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,21 @@ the whole sign-off run of run 012.
      - 0
      - \-
      - constant gates folded at the floorplan
+   * - `015 <015_eco_hold_repair.rst>`_
+     - 251d87d
+     - whole sign-off: FAIL on ``clocks`` alone (three items pending)
+     - 0.00
+     - 0.00
+     - +0.03
+     - 0
+     - 0
+     - 53.12% of a 4,128.00 x 1,179.36 um die, routed
+   * - `016 <015_eco_hold_repair.rst>`_
+     - 32a8bea, then 251d87d
+     - first ECO round (stopped in the second)
+     - 0.00
+     - 0.00
+     - -0.05
+     - 0
+     - \-
+     - fresh clone; byte-identical to run 014 up to routing
