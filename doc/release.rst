@@ -8,33 +8,36 @@ NUM_CHANNELS = 4. The RTL is frozen at commit 8d0c5d9, with the one later
 change that the README describes in its section "RTL freeze". How you place,
 connect, clock and power the block is in *portofino-demod integration notes*.
 
-These notes describe the release build, run 012 (run record *Release
-build: ECO rounds, a last ECO stage and the whole sign-off*): run 011's clean
-``make`` build, finished by the flow of commit 580aa63, with the views of
-commit 57c3755. Its whole sign-off run read **SIGNOFF PASS**, with
-``signoff/pending`` empty, and the project's own checks passed on the same
-database. The release is not complete. ``signoff run --release`` on the same
-build was cut off when its machine stopped, and the build folder was lost
-with it. The one release bar that differs from the whole run, the mutant
-bar judged on the main bench alone, fails on its own, as `Open`_ explains.
+These notes describe the build at the head of the history, run 015 (run
+record *ECO hold repair on the extraction, and a second fresh clone*): a
+``make`` build from a fresh clone, whose stages up to routing a second fresh
+clone repeated byte for byte, finished by the ECO stages of commit 251d87d,
+with the views of commit 143d4f2. Its whole sign-off run failed only the
+``clocks`` check, on three items of one clock net that stand in
+``signoff/pending`` (see `Open`_), and the project's own checks passed on
+the same database. Run 012, built with the flow of commit 580aa63 before the
+floorplan folded constant gates, read **SIGNOFF PASS** (run record *Release
+build: ECO rounds, a last ECO stage and the whole sign-off*). The release is
+not complete: the clock items are open, and the mutant bar that a release
+judges on the main bench alone fails on its own, as `Open`_ explains.
 
 
 Closed
 ------
 
-Each row is run 012's, from its whole sign-off run (``signoff run -j 8
+Each row is run 015's, from its whole sign-off run (``signoff run -j 8
 --record``) or the project's own check named.
 
 =================================  ==========================================================  ================================
 Target                             Result                                                      Check
 =================================  ==========================================================  ================================
-setup, slow corner, 5% OCV         met, worst +0.013 ns at 8.333 ns with 250 ps uncertainty                                                     sign-off
-hold, slow, typical and fast       met, worst +0.029 ns with 50 ps uncertainty                                                                     sign-off
+setup, slow corner, 5% OCV         met, worst +0.063 ns at 8.333 ns with 250 ps uncertainty    sign-off
+hold, slow, typical and fast       met, worst +0.028 ns with 50 ps uncertainty                 sign-off
 recovery and removal               met                                                         sign-off
-port budgets and clocks            met in func and shift                                       sign-off
-slew, capacitance and fanout       met; every SRAM data output at most 57.04 fF (64 fF)        sign-off
+port budgets                       met in func and shift                                       sign-off
+slew, capacitance and fanout       met; every SRAM data output at most 56.94 fF (64 fF)        sign-off
 antenna                            no violation                                                sign-off
-static IR drop, 3% per rail        VDD 0.92%, VSS 0.09%                                        sign-off
+static IR drop, 3% per rail        VDD 1.09%, VSS 0.08%                                        sign-off
 DRC, the kit's main decks          no violation                                                                                                     sign-off
 LVS                                clean; the SRAMs are the kit's black boxes                                                                      sign-off
 crossings and equivalence          met                                                         sign-off
@@ -45,23 +48,26 @@ latency, at most 1,300 cycles      1,045 cycles                                 
 bench and coverage                 every run passes (16 of 16 items); 99.9% of lines, 99.5%    sign-off
                                    of branches by the main bench alone
 mutants, whole run                 29 of 30 and 16 of 20, with the gating probes' extra bench  sign-off
-standard-cell power                idle 11.7%, quarter rate 35.1% of full load (limits 15%     ``make check-power``
+standard-cell power                idle 11.3%, quarter rate 34.8% of full load (limits 15%     ``make check-power``
                                    and 40%)
 scan                               8 chains (7 x 1,438 and 1 x 1,433 flip-flops, one lockup    ``make scan-shift``
                                    latch), every chain shifts
-utilization and outline            53.08% of a 4,128.00 x 1,179.36 um die (3.50:1)             ``make check-outline``
+utilization and outline            53.12% of a 4,128.00 x 1,179.36 um die (3.50:1)             ``make check-outline``
 four-state reset                   no control output unknown after either reset or both        ``make reset-xcheck``
 reset domains                      no register reset by one domain reaches the other           ``scripts/check_reset_domains.py``
-timing models                      every arc within 1.07 ps of the routed block at each        ``make check-views``
+timing models                      every arc within 1.00 ps of the routed block at each        ``make check-views``
                                    corner (tolerance 10 ps)
 LEF abstract                       size, 275 pins, supply pins and obstructions match          ``make check-lef``
+constant nets                      13,067 tie cells, each on one load; no gate carries a       ``make integration-report``
+                                   constant except 4 buffers on constant output ports
 =================================  ==========================================================  ================================
 
 
 Open
 ----
 
-``signoff/pending`` is empty: nothing failed in the whole sign-off run.
+``signoff/pending`` holds the three ``clocks`` items of run 015's whole
+sign-off run, the first row below.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +76,26 @@ Open
    * - Check
      - Figure
      - Reason
+   * - clock tree, port skew and clock slew
+     - run 015: ``u_carrier_store.read_stage1[2]`` clocked 0.589 ns after
+       the port registers' mean at the slow corner (0.5 ns allowed), and
+       ``u_demod_out.read_ptr[0]`` with one more clock pin at 244.71 ps of
+       slew at the typical corner (150 ps allowed)
+     - Both registers hang on ``net51901``, which ``wire51911``, an
+       ``sg13g2_buf_16`` that the tree stage's load repair added, drives
+       across about 830 um. The tree was built once for run 014's placement,
+       after the floorplan began to fold constant gates; run 012's tree met
+       both limits. No repair was built.
    * - mutants, at a release
      - 25 of 30 caught, 26 needed (mutant check alone, main bench only,
        ``patience = 10``, run 012 record)
      - tool: sign-off's proofs that would replace the survivors run under a
        fixed CPU limit of 20 s, at ``patience = 10`` as at the default, and
-       end without a verdict on this design. Four of the five survivors
+       end without a verdict on this design. Run again with the same command
+       (signoff 1.6d) on 2026-12-21, the check gave the same 25 of 30. The
+       same proof command with the unmutated design on both sides of the
+       miter was killed at the 20 s limit (exit status 137, empty log) and
+       took 26 s of CPU time without it. Four of the five survivors
        change only clock-gate enables (``cir_unit`` word 63, the engine's
        busy flag), an SRAM read enable during writes (``u_fft_delay1``) and
        carrier-store reads outside the even positions of Z frames, and no
@@ -87,25 +107,9 @@ Open
        ``signoff/pending``, because the whole run passes the mutant check
        with the extra bench, and sign-off takes no row under which nothing
        fails. The extra bench stands in.
-   * - constant nets at their source
-     - run 012: 14 gates whose inputs are all tied, the largest an
-       ``sg13g2_nor2_1`` on 32 inputs, besides 4 buffers on constant output
-       ports (read on run 013's placed database by the integration report's
-       constant-net section)
-     - Synthesis maps each module instance on its own and flattens
-       afterwards, so a constant that a parent ties to a child's input
-       reaches mapped gates, which nothing folded. Run 012's floorplan
-       folded only inverters behind tie cells, and its integration report
-       followed constants only through buffers and inverters, so it listed
-       none of these gates. The floorplan now folds every gate whose inputs
-       are all tied into a tie cell of its output value (``fold_constant_gates``
-       in ``flow/common.tcl``), which left none on a trial floorplan of run
-       013's netlist. Run 014 built it from a fresh clone, and its two ECO
-       rounds ended at -0.551 ns of setup (run record *Clean build with
-       constant gates folded*), so no signed-off build has it yet.
    * - cheaper clock tree
-     - balancing delay buffers give 49% of the latest flip-flop's 3.30 ns
-       late arrival; ``s_axil_aclk`` has a 24-buffer root chain, run 012
+     - balancing delay buffers give 48.4% of the latest flip-flop's 3.52 ns
+       late arrival; ``s_axil_aclk`` has a 25-buffer root chain, run 015
      - A tree with less balancing delay was not built.
 
 These are not checked in this release:
@@ -116,12 +120,15 @@ These are not checked in this release:
   run 008's whole run, and the other five found no violation there.
 * Metal density is not checked, because the block carries no metal fill. The
   chip's fill step and density checks cover the block's area.
-* The release run on run 012 has no verdict (see above).
-* Runs 011 and 012 built every stage with ``make`` from an empty build folder
-  and committed files, at eight threads, and a second clone repeated the
-  stages up to routing byte for byte. The ECO rounds, the last ECO stage and
-  the views of run 012 ran once. Run 013, a fresh clone of the release
-  commit, repeats the build, and its record says how far it reached.
+* ``signoff run --release`` was not run on run 015; the release run on run
+  012 has no verdict (see above).
+* Runs 014 and 015 built every stage with ``make`` from a fresh clone into
+  an empty build folder, at eight threads. Run 016, a second fresh clone on
+  the same machine, repeated the stages up to routing byte for byte and the
+  first ECO round with the same log and extraction; it was stopped in the
+  second round. Run 013, a fresh clone built on another machine than run
+  011, differed from detailed routing on, so a rebuild on another machine
+  may route differently.
 
 
 Known weaknesses of the specification
@@ -180,7 +187,7 @@ Views
 (``flow/views.tcl``), with a ``SHA256SUMS`` file. The GDS and the SPEF files
 there are links to the finished block's own files. The small views are
 committed under ``views/``, and sign-off's ``rebuilt`` check compares a
-rebuild with them (run 012: 7 of 7 equal). The checksums below are run 012's,
+rebuild with them (run 015: 7 of 7 equal). The checksums below are run 015's,
 the release build.
 
 .. list-table::
@@ -191,22 +198,22 @@ the release build.
      - File
      - Make target
      - Committed
-     - SHA-256 (run 012)
+     - SHA-256 (run 015)
    * - GDS
      - ``portofino_demod.gds``
      - ``finish``
      - no
-     - ``af7304d419a5b1ab9265af44d25250876e37f27152931725aa2f980c28d35c09``
+     - ``de3ce2fedeb5536d66dd12b9257d064123602fdf2c967518bcc23d265402fc91``
    * - LEF abstract
      - ``portofino_demod.lef``
      - ``views``
      - ``views/``
-     - ``6634f7353d690e518e4622802db2c41eacc28842ff4f0178795efcb0b9c3588b``
+     - ``a8991290b993eeaa355e3588c23db9128875da138d50b628e1142214b332666d``
    * - Verilog netlist
      - ``portofino_demod.v``
      - ``views``
      - no
-     - ``af94cc8cbd6ab90b28c44b842e2066aa9ae2881d9a19c8437ecf82402f8828fa``
+     - ``f783174a0d754839c6513dbcd6a1b1841c818eb69a11a0351e4c97884f672bda``
    * - black-box stub
      - ``portofino_demod_stub.v``
      - ``views``
@@ -216,42 +223,42 @@ the release build.
      - ``portofino_demod_slow.lib``
      - ``views``
      - ``views/``
-     - ``3a497910cfbd3186353749700131d00f9b1268756135f6f3a8f2596e49bba87a``
+     - ``e05a73bc122916753597a4927595b2f1bf75cce14f4ef2971c111e975dc8ff53``
    * - Liberty, typical
      - ``portofino_demod_typ.lib``
      - ``views``
      - ``views/``
-     - ``b641954663f9e6a5e3d2b9a109fde6ca8414aea69d7fd420464b00d0f5b565fe``
+     - ``fc27b192080fb5de3cea00e0e42019686636f2cea7c46161b19e1d5f58661c1d``
    * - Liberty, fast
      - ``portofino_demod_fast.lib``
      - ``views``
      - ``views/``
-     - ``ef03ca31d2ea0b54af7cc1b7f8ddbebe4461328107cfede91ebeb11d15dde9a6``
+     - ``8f6f1bc059b7bb4172aa5113d6e4a0bba3cc3df15a3377b2de00bf9718b0564f``
    * - SPEF, slow (C x 1.12)
      - ``portofino_demod_slow.spef``
      - ``finish``
      - no
-     - ``2568875819ab50b470ba1b47a5033c8db481e1050b4885ca9d0ca531bf8efb96``
+     - ``87bdfb6e4deb3268a3acd33679122b3c3f9f6412f2af59164a06f4c1f8e96f33``
    * - SPEF, typical
      - ``portofino_demod_typ.spef``
      - ``finish``
      - no
-     - ``8fa78c2f8bf3299ef583a711170a91b41055457e76ccaea62c04940081775fe8``
+     - ``89a8102be45fd7986ab91b9b05598d5a1bcd9051c219f0c9ed9f785d90b5db9a``
    * - SPEF, fast (C x 0.88)
      - ``portofino_demod_fast.spef``
      - ``finish``
      - no
-     - ``192257f675a24642b9825ef05fdd09510e01baef4614d34139f2c9f93fb92f4c``
+     - ``00a335e8f915f60242e3cca05d9091a2009ce266c85148e4a75c14a1ec87e4fc``
    * - SDC, func
      - ``portofino_demod_func.sdc``
      - ``views``
      - ``views/``
-     - ``945bddf5e43a2704c2a1ff2cf8c38e8ebfe5df8ee6b49761c89ddc1b7793430f``
+     - ``4f771ac2ec853b4a42ba3379f08a1c50dd7e70089636f3360b80b69df1534f86``
    * - SDC, shift
      - ``portofino_demod_shift.sdc``
      - ``views``
      - ``views/``
-     - ``6929e2b21e3cd96cbea7094533af3d02f5bd1f4a5faaa2643b27746485f583ce``
+     - ``2378a98fef09a5f3ce855122dd3b82887bf32e5259409f47f202a0cc7a231b2e``
    * - pin order
      - ``doc/pins.txt``
      - ``pin-table``
@@ -270,5 +277,5 @@ the release build.
 
 The GDS (120 MB), the netlist (13 MB) and the SPEF files (about 100 MB each)
 are not committed; ``make views`` rebuilds them, and the checksums above
-identify them. The GDS checksum is that of the file that run 012's whole
+identify them. The GDS checksum is that of the file that run 015's whole
 sign-off run read.

@@ -2,35 +2,35 @@
 
 portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It takes synchronized DRM robustness mode E symbols of 256 samples from four tuner channels, transforms each symbol to carriers with a radix-2^2 delay-feedback FFT, estimates the channel from the gain references in the FFT domain (time interpolation, a 64-point inverse transform, windowing and a zero-padded forward transform), and delivers equalized carriers with channel state information. It also returns a fine-timing correction to the front end. The block is one hard macro in IHP SG13G2 at 120 MHz with seven single-port SRAMs.
 
-![Routed layout, run 012](runs/012_routed.png)
+![Routed layout, run 015](runs/015_routed.png)
 
-The picture and the figures below are run 012's (runs/012_release_build.rst), the release build: the clean `make` build of run 011, whose stages up to routing a second clone of commit f434031 repeated byte for byte, finished by the two ECO rounds and the last ECO stage of commit 580aa63, with the views of commit 57c3755.
+The picture and the figures below are run 015's (runs/015_eco_hold_repair.rst), the build at the head of the history. Its stages up to routing are run 014's, built by `make` from a fresh clone of commit 60bbbe4 into an empty build folder; the flow files that those stages read are the same at commit 251d87d, whose ECO rounds, last ECO stage, finished block and views `make handoff` then built in the same clone. The committed views are that build's (commit 143d4f2). Run 016, a second fresh clone built on the same machine at the same time, repeated every stage up to routing byte for byte, and its first ECO round gave the same log and the same extraction.
 
-The block is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 012 read SIGNOFF PASS (29 checks passed; lock, frozen, levels, faults and record not applicable), and `signoff/pending` is empty. The project's own checks passed on the same database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** The release run on run 012 was cut off when its machine stopped, and the build folder was lost with it. A release judges the mutants with the main bench alone, and that check, run on its own at the same RTL and bench, catches 25 of the 30 drawn mutants where 26 are needed. The five survivors change no port, and sign-off's proofs that would replace them stop at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). Run 013, a fresh-clone rebuild of commit 57c3755, repeats run 012's build (runs/013_fresh_clone.rst). The commit that the README's figures describe is the one that carries this text, on top of the flow of commit 580aa63 and the views of commit 57c3755. Later commits fold gates of constants at the floorplan (doc/release.rst, section "Open") and let the last ECO stage's load repair estimate wires from placement (runs/013_fresh_clone.rst), so `make` at the head of the history builds another netlist from the floorplan on; run 014, a clean build of that flow from a fresh clone, was started and its record (runs/014_constant_folding.rst) says how far it reached.
+The head of the history is **not signed off**. The whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 015 read SIGNOFF FAIL (28 checks passed; lock, frozen, levels, faults and record not applicable): every check passed except `clocks`, where one clock net of the tree stage, driven across about 830 um by a buffer that the stage's load repair added, puts one port register 0.589 ns after the mean (0.5 ns allowed) and two clock pins at 244.71 ps of slew at the typical corner (150 ps allowed). The three items now stand in `signoff/pending` with their figures. Run 012, built with the flow of commit 580aa63 before the floorplan folded constant gates, read SIGNOFF PASS (runs/012_release_build.rst); the head no longer builds that database. The project's own checks passed on run 015's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** Besides the clock items, a release judges the mutants with the main bench alone, and that check catches 25 of the 30 drawn mutants where 26 are needed (run again on 2026-12-21 with the same result). Four survivors change only clock-gate enables, an SRAM read enable and carrier-buffer reads, which no port shows, and the fifth is equivalent; sign-off's proofs that would replace them are killed at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). `signoff run --release` was not run on run 015.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | met, worst +0.013 ns; run 010: +0.182 ns | sign-off, run 012 |
-| recovery | not negative | met | sign-off, run 012 |
-| hold | not negative at slow, typical and fast, 50 ps | met at every corner, worst +0.029 ns | sign-off, run 012 |
-| port budgets and clocks | 3.3 ns and 9.0 ns, registers within 300 ps of the mean | met in func and shift | sign-off, run 012 |
-| slew, capacitance, fanout | Liberty's, fanout 8 | met; every SRAM data output at most 57.04 fF against 64 fF (slow corner, flow's extraction); run 010: 1 pin over capacitance | sign-off, run 012 |
-| antenna | no violation | met | sign-off, run 012 |
-| symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | sign-off bench, run 012 |
-| latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | sign-off bench, run 012 |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes (16 of 16 items); 99.9% lines, 99.5% branches by the main bench alone; 29 of 30 and 16 of 20 mutants with the gating probes' extra bench, 25 of 30 and 16 of 20 by the main bench alone, as a release judges them (mutant check alone, run 012 record) | sign-off, run 012 |
-| size | about 32,000 cells and seven SRAMs | 75,875 cells, 11,516 flip-flops, 161 clock gates and seven SRAMs after synthesis; 104,776 standard cells placed | runs 011 and 012 |
-| utilization and outline | 53%, about 3.5:1 | 53.08% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `make check-outline`, run 012 |
-| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.60 mW, 11.7%; quarter rate 31.85 mW, 35.1% of 90.82 mW at full load (typical corner, extracted) | `make check-power`, run 012 |
-| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, no chain inverts, every chain shifts; chain order file written | `make scan-shift`, run 012 |
-| four-state reset | no control output unknown after reset | none, after both resets and each alone | `make reset-xcheck`, run 012 |
-| reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, run 012 |
-| IR drop | 3% per rail | VDD 11.1 mV (0.92%), VSS 1.04 mV (0.09%), at 95.7 mW | sign-off, run 012 |
-| DRC | the kit's deck | no violation in the kit's main decks; the extra-rule decks not run (see Sign-off) | sign-off, run 012 |
-| LVS | clean | clean (12 of 12 items; the SRAMs as the kit's black boxes) | sign-off, run 012 |
-| gate simulation | bench on the synthesized and final netlists | met (24 of 24) | sign-off, run 012 |
-| RTL match | the final netlist matches the RTL | met (7 of 7); runs 008 to 010: 2 of 11,574 registers differed (`mu_error[8:7]`) before the RTL stated two constant bits | sign-off, run 012 |
-| views | the timing models agree with the routed block; the LEF with the database | every setup, hold and clock-to-output arc within 1.07 ps at slow, typical and fast (tolerance 10 ps); LEF size, 275 pins, supply pins and obstructions match | `make check-views`, `make check-lef`, run 012 |
+| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | met, worst +0.063 ns; run 012: +0.013 ns | sign-off, run 015 |
+| recovery | not negative | met | sign-off, run 015 |
+| hold | not negative at slow, typical and fast, 50 ps | met at every corner, worst +0.028 ns (fast corner) | sign-off, run 015 |
+| port budgets and clocks | 3.3 ns and 9.0 ns, registers within 300 ps of the mean, clock skew and slew | budgets met in func and shift; **not met**: one port register 0.589 ns from the mean (0.5 ns allowed) and 2 clock pins at 244.71 ps of slew at the typical corner (150 ps allowed), in `signoff/pending`; run 012 met both | sign-off, run 015 |
+| slew, capacitance, fanout | Liberty's, fanout 8 | met; every SRAM data output at most 56.94 fF against 64 fF (slow corner, flow's extraction) | sign-off, run 015 |
+| antenna | no violation | met | sign-off, run 015 |
+| symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | sign-off bench, run 015 |
+| latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | sign-off bench, run 015 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes (16 of 16 items); 99.9% lines, 99.5% branches by the main bench alone; 29 of 30 and 16 of 20 mutants with the gating probes' extra bench, 25 of 30 and 16 of 20 by the main bench alone, as a release judges them (mutant check alone, 2026-12-21) | sign-off, run 015 |
+| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis (11,516 flip-flops, 161 clock gates) and seven SRAMs; 105,069 standard cells placed | runs 014 and 015 |
+| utilization and outline | 53%, about 3.5:1 | 53.12% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `make check-outline`, run 015 |
+| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.30 mW, 11.3%; quarter rate 31.69 mW, 34.8% of 91.07 mW at full load (typical corner, extracted) | `make check-power`, run 015 |
+| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, no chain inverts, every chain shifts; chain order file written | `make scan-shift`, run 015 |
+| four-state reset | no control output unknown after reset | none, after both resets and each alone | `make reset-xcheck`, run 015 |
+| reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, run 015 |
+| IR drop | 3% per rail | VDD 13.0 mV (1.09%), VSS 0.93 mV (0.08%), at 95.9 mW | sign-off, run 015 |
+| DRC | the kit's deck | no violation in the kit's main decks; the extra-rule decks not run (see Sign-off) | sign-off, run 015 |
+| LVS | clean | clean (12 of 12 items; the SRAMs as the kit's black boxes) | sign-off, run 015 |
+| gate simulation | bench on the synthesized and final netlists | met (24 of 24) | sign-off, run 015 |
+| RTL match | the final netlist matches the RTL | met (7 of 7); runs 008 to 010: 2 of 11,574 registers differed (`mu_error[8:7]`) before the RTL stated two constant bits | sign-off, run 015 |
+| views | the timing models agree with the routed block; the LEF with the database | every setup, hold and clock-to-output arc within 1.00 ps at slow, typical and fast (tolerance 10 ps); LEF size, 275 pins, supply pins and obstructions match | `make check-views`, `make check-lef`, run 015 |
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The project needs these tools on the machine: the sign-off command `signoff` (th
 
 ## Sign-off
 
-`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, two ECO rounds, a last ECO stage for pins over their limits and short SRAM read captures, and the finished block), writes the hand-off views (`make views`), runs `signoff run signoff/portofino_demod.toml -j 8 --record` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make check-lef` and `make check-views` (the LEF abstract and the timing models against the routed block), `make scan-shift` (which also writes the chain order file), `make reset-xcheck`, the reset-domain check, each with its bad case, and `make integration-report` (clock trees, worst paths by class, constant nets, routing per layer and IR drop). It takes about seven hours at eight threads and runs outside CI. The stages are pinned at eight threads, so a rebuild repeats a run exactly.
+`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, two ECO rounds, a last ECO stage for pins over their limits and short SRAM read captures, and the finished block), writes the hand-off views (`make views`), runs `signoff run signoff/portofino_demod.toml -j 8 --record` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make check-lef` and `make check-views` (the LEF abstract and the timing models against the routed block), `make scan-shift` (which also writes the chain order file), `make reset-xcheck`, the reset-domain check, each with its bad case, and `make integration-report` (clock trees, worst paths by class, constant nets, routing per layer and IR drop). It takes about seven hours at eight threads and runs outside CI. The stages are pinned at eight threads, so a rebuild on the same machine repeats a run exactly (runs 014 and 016 up to routing); run 013, on another machine, routed differently.
 
 DRC runs the kit's main decks only: `[decks] extra_rules = false` leaves out the kit's extra rules, as a release of over 10,000 cells does, because one extra-rule deck, single-threaded on the flat layout, had not finished after the check's 180 minutes in run 008's whole run (the other five extra-rule decks found no violation there). Metal density is not checked either, since the layout has no metal fill.
 
