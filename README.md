@@ -19,7 +19,7 @@ The head of the history is **not signed off**. The whole `signoff run signoff/po
 | symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | sign-off bench, run 015 |
 | latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | sign-off bench, run 015 |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes (16 of 16 items); 99.9% lines, 99.5% branches by the main bench alone; 29 of 30 and 16 of 20 mutants with the gating probes' extra bench, 25 of 30 and 16 of 20 by the main bench alone, as a release judges them (mutant check alone, 2026-12-21) | sign-off, run 015 |
-| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis (11,516 flip-flops, 161 clock gates) and seven SRAMs; 105,069 standard cells placed | runs 014 and 015 |
+| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis by the flow's unit report (11,516 flip-flops, 161 clock gates, seven SRAMs), 75,825 by sign-off's count; 105,069 standard cells placed | runs 014 and 015 |
 | utilization and outline | 53%, about 3.5:1 | 53.12% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `make check-outline`, run 015 |
 | standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.30 mW, 11.3%; quarter rate 31.69 mW, 34.8% of 91.07 mW at full load (typical corner, extracted) | `make check-power`, run 015 |
 | scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, no chain inverts, every chain shifts; chain order file written | `make scan-shift`, run 015 |
