@@ -82,7 +82,8 @@ sign-off run, the first row below.
        ``u_demod_out.read_ptr[0]`` with one more clock pin at 244.71 ps of
        slew at the typical corner (150 ps allowed)
      - Both registers hang on ``net51901``, which ``wire51911``, an
-       ``sg13g2_buf_16`` that the tree stage's load repair added, drives
+       ``sg13g2_buf_16`` that ``repair_clock_nets`` added in the tree stage
+       as its one long-wire buffer, drives
        across about 830 um. The tree was built once for run 014's placement,
        after the floorplan began to fold constant gates; run 012's tree met
        both limits. No repair was built.

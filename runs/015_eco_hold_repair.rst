@@ -177,12 +177,18 @@ branches, mutants 29 of 30 and 16 of 20 with the extra bench, symbol rate
 611 cycles and latency 1,045 cycles.
 
 Both registers are clocked from ``net51901``. Its driver, ``wire51911``, an
-``sg13g2_buf_16`` at (1,898.88, 559.44) um, was added by the load repair of
-the tree stage (it is already in ``5_cts.odb``), and it drives four clock
-loads up to about 830 um away: ``u_demod_out.read_ptr[0]`` at (2,231.04,
-1,062.18) um directly, and the leaf buffer ``clkbuf_leaf_34_clk_regs`` that
-clocks ``u_carrier_store.read_stage1[2]``. The long wire sets both the slew
-at the far pins and the late arrival. The flow's own checks do not read
+``sg13g2_buf_16`` at (1,898.88, 559.44) um, is the one long-wire buffer
+that ``repair_clock_nets`` added in the tree stage (``RSZ-0047 Found 1 long
+wires``, at its maximum wire length of 1,471 um; it is already in
+``5_cts.odb``), and it drives four clock loads up to about 830 um away:
+``u_demod_out.read_ptr[0]`` at (2,231.04, 1,062.18) um directly, and the
+leaf buffer ``clkbuf_leaf_34_clk_regs`` that clocks
+``u_carrier_store.read_stage1[2]``. The long wire sets the slew at the
+far pins. The integration report splits the 3.516 ns late arrival of
+``read_stage1[2]`` into 1.702 ns of the tree builder's balancing delay
+buffers (16), 1.001 ns of tree buffers (8), 0.423 ns of wire and the rest
+in the leaf and long-wire buffers, so the balancing sets most of its
+lateness. The flow's own checks do not read
 clock slew at the typical corner or the port registers' skew, so the build
 reached sign-off with them. Run 012's tree, built on the placement before
 the floorplan folded constant gates, met both. The three items stand in

@@ -6,7 +6,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 The picture and the figures below are run 015's (runs/015_eco_hold_repair.rst), the build at the head of the history. Its stages up to routing are run 014's, built by `make` from a fresh clone of commit 60bbbe4 into an empty build folder; the flow files that those stages read are the same at commit 251d87d, whose ECO rounds, last ECO stage, finished block and views `make handoff` then built in the same clone. The committed views are that build's (commit 143d4f2). Run 016, a second fresh clone built on the same machine at the same time, repeated every stage up to routing byte for byte, and its first ECO round gave the same log and the same extraction.
 
-The head of the history is **not signed off**. The whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 015 read SIGNOFF FAIL (28 checks passed; lock, frozen, levels, faults and record not applicable): every check passed except `clocks`, where one clock net of the tree stage, driven across about 830 um by a buffer that the stage's load repair added, puts one port register 0.589 ns after the mean (0.5 ns allowed) and two clock pins at 244.71 ps of slew at the typical corner (150 ps allowed). The three items now stand in `signoff/pending` with their figures. Run 012, built with the flow of commit 580aa63 before the floorplan folded constant gates, read SIGNOFF PASS (runs/012_release_build.rst); the head no longer builds that database. The project's own checks passed on run 015's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** Besides the clock items, a release judges the mutants with the main bench alone, and that check catches 25 of the 30 drawn mutants where 26 are needed (run again on 2026-12-21 with the same result). Four survivors change only clock-gate enables, an SRAM read enable and carrier-buffer reads, which no port shows, and the fifth is equivalent; sign-off's proofs that would replace them are killed at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). `signoff run --release` was not run on run 015.
+The head of the history is **not signed off**. The whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 015 read SIGNOFF FAIL (28 checks passed; lock, frozen, levels, faults and record not applicable): every check passed except `clocks`, where one clock net of the tree stage, driven across about 830 um by a long-wire buffer that the stage's `repair_clock_nets` added, gives two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and a port register behind it arrives 0.589 ns after the mean (0.5 ns allowed). The three items now stand in `signoff/pending` with their figures. Run 012, built with the flow of commit 580aa63 before the floorplan folded constant gates, read SIGNOFF PASS (runs/012_release_build.rst); the head no longer builds that database. The project's own checks passed on run 015's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** Besides the clock items, a release judges the mutants with the main bench alone, and that check catches 25 of the 30 drawn mutants where 26 are needed (run again on 2026-12-21 with the same result). Four survivors change only clock-gate enables, an SRAM read enable and carrier-buffer reads, which no port shows, and the fifth is equivalent; sign-off's proofs that would replace them are killed at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). `signoff run --release` was not run on run 015.
 
 | target | limit | measured | run |
 |---|---|---|---|
