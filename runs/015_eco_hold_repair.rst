@@ -196,6 +196,15 @@ the floorplan folded constant gates, met both. The three items stand in
 tree stage or adds a clock ECO, and either needs another routing and a
 whole sign-off run.
 
+A trial of the tree stage alone on run 014's placed database, with
+``repair_clock_nets -max_wire_length 400`` in place of its default, was run
+from a scratch copy of the flow and not committed. On placement estimates at
+the slow corner it found 53 long clock wires and added 81 buffers, and the
+worst clock-pin slew fell from 0.540 ns (at ``u_demod_out.read_ptr[0]``) to
+0.140 ns. ``u_carrier_store.read_stage1[2]`` arrived at 3.849 ns against
+3.878 ns before, so the port-register skew needs the balancing changed as
+well. The stage's setup read -0.035 ns against 0.000 ns.
+
 The project's own checks on the same database, each with its bad case:
 
 ================================  ==================================================================
