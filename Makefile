@@ -22,7 +22,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 TOOLS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 
-.PHONY: signoff check-outline test-check-outline check-power test-check-power check-views test-check-views check-lef test-check-lef pin-table integration-report power-sources scan-shift reset-xcheck ci all synth floorplan pdn place global cts route finish views handoff eco skew picture ci-place check-floorplan test-check-floorplan early clean FORCE
+.PHONY: signoff check-outline test-check-outline check-power test-check-power check-views test-check-views check-lef test-check-lef pin-table integration-report power-sources scan-shift reset-xcheck ci all synth floorplan pdn place global cts route finish views handoff eco skew clocks picture ci-place check-floorplan test-check-floorplan early clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -37,6 +37,7 @@ route: $(BUILD)/6_route.odb
 finish: $(BUILD)/7_finish.gds
 eco: $(BUILD)/6_2_eco.odb
 skew: $(BUILD)/6_3_skew.odb
+clocks: $(BUILD)/6_4_clock.odb
 
 # Stage inputs
 COMMON := flow/common.tcl $(BLOCK)/setup.tcl $(BLOCK)/wire_rc.tcl
@@ -48,9 +49,10 @@ global_inputs := $(COMMON) $(SDC) flow/place.tcl flow/scan.tcl $(BUILD)/3_pdn.od
 place_inputs := $(COMMON) $(SDC) flow/place_detail.tcl $(BUILD)/4_1_global.odb
 cts_inputs := $(COMMON) $(SDC) flow/cts.tcl $(BLOCK)/clock.tcl $(BUILD)/4_place.odb
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
-finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_3_skew.odb
+finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_4_clock.odb
 eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
-skew_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_hold.tcl $(BUILD)/6_2_eco.odb
+skew_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_hold.tcl flow/eco_route.tcl $(BUILD)/6_2_eco.odb
+clocks_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/eco_hold.tcl flow/eco_route.tcl $(BUILD)/6_3_skew.odb
 
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE
@@ -64,7 +66,8 @@ $(BUILD)/hash/global: $(BUILD)/3_pdn.odb
 $(BUILD)/hash/place: $(BUILD)/4_1_global.odb
 $(BUILD)/hash/cts: $(BUILD)/4_place.odb
 $(BUILD)/hash/route: $(BUILD)/5_cts.odb
-$(BUILD)/hash/finish: $(BUILD)/6_3_skew.odb
+$(BUILD)/hash/finish: $(BUILD)/6_4_clock.odb
+$(BUILD)/hash/clocks: $(BUILD)/6_3_skew.odb
 $(BUILD)/hash/skew: $(BUILD)/6_2_eco.odb
 $(BUILD)/hash/eco: $(BUILD)/6_route.odb
 
@@ -192,6 +195,13 @@ $(BUILD)/6_3_skew.odb: $(BUILD)/hash/skew
 	@grep -h "^eco_skew:" $(BUILD)/6_3_skew.log
 	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/6_3_skew.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/6_3_skew_extract.log 2>&1 || { tail -20 $(BUILD)/6_3_skew_extract.log; exit 1; }
 	@grep -h "_extracted:" $(BUILD)/6_3_skew_extract.log
+
+# Clock-pin slew and the port registers' spread of clock arrival, by moving register clock pins between tree nets
+$(BUILD)/6_4_clock.odb: $(BUILD)/hash/clocks
+	$(OPENROAD) flow/eco_clock.tcl > $(BUILD)/6_4_clock.log 2>&1 || { tail -20 $(BUILD)/6_4_clock.log; exit 1; }
+	@grep -h "^eco_clock:" $(BUILD)/6_4_clock.log | grep -v "within reach" | tail -20
+	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/6_4_clock.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/6_4_clock_extract.log 2>&1 || { tail -20 $(BUILD)/6_4_clock_extract.log; exit 1; }
+	@grep -h "_extracted:" $(BUILD)/6_4_clock_extract.log
 
 # Layout picture of the placed block
 picture: $(BUILD)/4_place.png

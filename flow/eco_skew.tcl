@@ -12,6 +12,7 @@
 
 source flow/common.tcl
 source flow/eco_hold.tcl
+source flow/eco_route.tcl
 set eco_from [expr {[info exists ::env(ECO_SKEW_FROM)] ? $::env(ECO_SKEW_FROM) : "6_2_eco"}]
 set eco_to 6_3_skew
 set dry_run [expr {[info exists ::env(ECO_SKEW_DRY)] && $::env(ECO_SKEW_DRY)}]
@@ -135,49 +136,6 @@ fix_electrical_violators
 check_electrical ${eco_to}_repaired
 if {[info exists ::env(ECO_SKEW_NO_ROUTE)] && $::env(ECO_SKEW_NO_ROUTE)} exit
 
-# Lock the unchanged cells, so that only new and resized cells move in legalization
-set eco_nets {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            lappend eco_nets [$iterm getNet]
-        }
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "eco_skew: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or fixed"
-foreach net [lsort -unique $eco_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco_skew: [llength [lsort -unique $eco_nets]] nets to route again"
-
-# Route the touched nets, then the antenna rounds as in the ECO rounds
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_to}_congestion.rpt
-set_thread_count $route_threads
-detailed_route -output_drc $reports/${eco_to}_drc.rpt
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    puts "eco_skew antenna round $round"
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    detailed_route -output_drc $reports/${eco_to}_drc.rpt
-}
-check_antennas -report_file $reports/${eco_to}_antenna.rpt
-filler_placement $fill_cells
-global_connect
-check_electrical ${eco_to}_end
-save_stage $eco_to
+# Legalize and route what changed
+eco_place_and_route $before {} $eco_to eco_skew
 # The extraction step times the result on its own extracted wires, in a session of its own.

@@ -1,7 +1,7 @@
 # Finish
 
 source flow/common.tcl
-read_db $build/6_3_skew.odb
+read_db $build/6_4_clock.odb
 set ::clock_tree_built 1
 source $sdc_func
 
