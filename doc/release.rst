@@ -8,33 +8,32 @@ NUM_CHANNELS = 4. The RTL is frozen at commit 8d0c5d9, with the one later
 change that the README describes in its section "RTL freeze". How you place,
 connect, clock and power the block is in *portofino-demod integration notes*.
 
-These notes describe the build at the head of the history, run 015 (run
-record *ECO hold repair on the extraction, and a second fresh clone*): a
+These notes describe the build at the head of the history, run 017 (run
+record *Clock ECO stage: clock-pin slew and port-register spread*): a
 ``make`` build from a fresh clone, whose stages up to routing a second fresh
-clone repeated byte for byte, finished by the ECO stages of commit 251d87d,
-with the views of commit 143d4f2. Its whole sign-off run failed only the
-``clocks`` check, on three items of one clock net that stand in
-``signoff/pending`` (see `Open`_), and the project's own checks passed on
-the same database. Run 012, built with the flow of commit 580aa63 before the
-floorplan folded constant gates, read **SIGNOFF PASS** (run record *Release
-build: ECO rounds, a last ECO stage and the whole sign-off*). The release is
-not complete: the clock items are open, and the mutant bar that a release
+clone repeated byte for byte, finished by the ECO stages of commit 251d87d
+and the clock ECO stage of commit 9f03b73, with the views of commit
+6605419. Its whole sign-off run at commit 956381b read **SIGNOFF PASS**
+with ``signoff/pending`` empty, and the project's own checks passed on the
+same database. The release is not complete: the mutant bar that a release
 judges on the main bench alone fails on its own, as `Open`_ explains.
 
 
 Closed
 ------
 
-Each row is run 015's, from its whole sign-off run (``signoff run -j 8
+Each row is run 017's, from its whole sign-off run (``signoff run -j 8
 --record``) or the project's own check named.
 
 =================================  ==========================================================  ================================
 Target                             Result                                                      Check
 =================================  ==========================================================  ================================
-setup, slow corner, 5% OCV         met, worst +0.063 ns at 8.333 ns with 250 ps uncertainty    sign-off
-hold, slow, typical and fast       met, worst +0.028 ns with 50 ps uncertainty                 sign-off
+setup, slow corner, 5% OCV         met, worst +0.064 ns at 8.333 ns with 250 ps uncertainty    sign-off
+hold, slow, typical and fast       met, worst +0.023 ns with 50 ps uncertainty                 sign-off
 recovery and removal               met                                                         sign-off
 port budgets                       met in func and shift                                       sign-off
+clock tree                         port registers within 0.390 ns of the mean (0.5 ns);        sign-off
+                                   clock-pin slew at most 110.96 ps at typical (150 ps)
 slew, capacitance and fanout       met; every SRAM data output at most 56.94 fF (64 fF)        sign-off
 antenna                            no violation                                                sign-off
 static IR drop, 3% per rail        VDD 1.09%, VSS 0.08%                                        sign-off
@@ -55,7 +54,7 @@ scan                               8 chains (7 x 1,438 and 1 x 1,433 flip-flops,
 utilization and outline            53.12% of a 4,128.00 x 1,179.36 um die (3.50:1)             ``make check-outline``
 four-state reset                   no control output unknown after either reset or both        ``make reset-xcheck``
 reset domains                      no register reset by one domain reaches the other           ``scripts/check_reset_domains.py``
-timing models                      every arc within 1.00 ps of the routed block at each        ``make check-views``
+timing models                      every arc within 0.96 ps of the routed block at each        ``make check-views``
                                    corner (tolerance 10 ps)
 LEF abstract                       size, 275 pins, supply pins and obstructions match          ``make check-lef``
 constant nets                      13,067 tie cells, each on one load; no gate carries a       ``make integration-report``
@@ -66,8 +65,7 @@ constant nets                      13,067 tie cells, each on one load; no gate c
 Open
 ----
 
-``signoff/pending`` holds the three ``clocks`` items of run 015's whole
-sign-off run, the first row below.
+``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -76,24 +74,15 @@ sign-off run, the first row below.
    * - Check
      - Figure
      - Reason
-   * - clock tree, port skew and clock slew
-     - run 015: ``u_carrier_store.read_stage1[2]`` clocked 0.589 ns after
-       the port registers' mean at the slow corner (0.5 ns allowed), and
-       ``u_demod_out.read_ptr[0]`` with one more clock pin at 244.71 ps of
-       slew at the typical corner (150 ps allowed)
-     - Both registers hang on ``net51901``, which ``wire51911``, an
-       ``sg13g2_buf_16`` that ``repair_clock_nets`` added in the tree stage
-       as its one long-wire buffer, drives
-       across about 830 um. The tree was built once for run 014's placement,
-       after the floorplan began to fold constant gates; run 012's tree met
-       both limits. No repair was built.
    * - mutants, at a release
-     - 25 of 30 caught, 26 needed (mutant check alone, main bench only,
-       ``patience = 10``, run 012 record)
+     - 25 of 30 caught, 26 needed (``signoff run --release`` on run 017,
+       main bench only, default patience)
      - tool: sign-off's proofs that would replace the survivors run under a
        fixed CPU limit of 20 s, at ``patience = 10`` as at the default, and
        end without a verdict on this design. Run again with the same command
-       (signoff 1.6d) on 2026-12-21, the check gave the same 25 of 30. The
+       (signoff 1.6d) on 2026-12-21, the check gave the same 25 of 30, and
+       so did ``signoff run --release`` on run 017 on 2026-12-22, whose first
+       proof log is again empty. The
        same proof command with the unmutated design on both sides of the
        miter was killed at the 20 s limit (exit status 137, empty log) and
        took 26 s of CPU time without it. Four of the five survivors
@@ -109,9 +98,18 @@ sign-off run, the first row below.
        with the extra bench, and sign-off takes no row under which nothing
        fails. The extra bench stands in.
    * - cheaper clock tree
-     - balancing delay buffers give 48.4% of the latest flip-flop's 3.52 ns
-       late arrival; ``s_axil_aclk`` has a 25-buffer root chain, run 015
+     - balancing delay buffers give 51.7% of the latest flip-flop's 3.295 ns
+       late arrival; ``s_axil_aclk`` has a 25-buffer root chain, run 017
      - A tree with less balancing delay was not built.
+   * - tree stage's long clock wire
+     - ``repair_clock_nets`` in the tree stage, at its default maximum wire
+       length of 1,471 um, still adds the long-wire buffer ``wire51911`` on
+       ``net51901`` (run 015's two clock items)
+     - The clock ECO stage moves the clock pins that it harmed (run 017),
+       so sign-off passes; the tree stage itself was not changed, because a
+       change there reruns the tree, routing and every ECO stage (about
+       five hours). A scratch trial with a 400 um limit cut the worst
+       clock slew but not the late port registers' arrival.
 
 These are not checked in this release:
 
@@ -121,10 +119,12 @@ These are not checked in this release:
   run 008's whole run, and the other five found no violation there.
 * Metal density is not checked, because the block carries no metal fill. The
   chip's fill step and density checks cover the block's area.
-* ``signoff run --release`` was not run on run 015; the release run on run
-  012 has no verdict (see above).
-* Runs 014 and 015 built every stage with ``make`` from a fresh clone into
-  an empty build folder, at eight threads. Run 016, a second fresh clone on
+* ``signoff run --release`` on run 017 (commit 956381b) read SIGNOFF FAIL
+  on the mutant check alone (25 of 30, 83.3% against 85%, with one mutant
+  of an SRAM's read enable set aside by rule and redrawn); its 29 other
+  checks passed under the release bars, ``record`` included.
+* Runs 014, 015 and 017 built every stage with ``make`` from a fresh clone
+  into an empty build folder, at eight threads, as the flow moved on. Run 016, a second fresh clone on
   the same machine, repeated the stages up to routing byte for byte and the
   first ECO round with the same log and extraction; it was stopped in the
   second round. Run 013, a fresh clone built on another machine than run
@@ -188,7 +188,7 @@ Views
 (``flow/views.tcl``), with a ``SHA256SUMS`` file. The GDS and the SPEF files
 there are links to the finished block's own files. The small views are
 committed under ``views/``, and sign-off's ``rebuilt`` check compares a
-rebuild with them (run 015: 7 of 7 equal). The checksums below are run 015's,
+rebuild with them (run 017: 7 of 7 equal). The checksums below are run 017's,
 the release build.
 
 .. list-table::
@@ -199,12 +199,12 @@ the release build.
      - File
      - Make target
      - Committed
-     - SHA-256 (run 015)
+     - SHA-256 (run 017)
    * - GDS
      - ``portofino_demod.gds``
      - ``finish``
      - no
-     - ``de3ce2fedeb5536d66dd12b9257d064123602fdf2c967518bcc23d265402fc91``
+     - ``9c3dedab2f2e2018dfcfd2a532f237055097b06bf99d919ffccd9c97fdc83d0e``
    * - LEF abstract
      - ``portofino_demod.lef``
      - ``views``
@@ -214,7 +214,7 @@ the release build.
      - ``portofino_demod.v``
      - ``views``
      - no
-     - ``f783174a0d754839c6513dbcd6a1b1841c818eb69a11a0351e4c97884f672bda``
+     - ``9014098de4f9ad5c78ac42ca50646b56ba834bae8734a671bb4ec4ad2725d47b``
    * - black-box stub
      - ``portofino_demod_stub.v``
      - ``views``
@@ -224,42 +224,42 @@ the release build.
      - ``portofino_demod_slow.lib``
      - ``views``
      - ``views/``
-     - ``e05a73bc122916753597a4927595b2f1bf75cce14f4ef2971c111e975dc8ff53``
+     - ``2f10f6e3ab3af2d8987ada0147fbf7c129237f540c467efcce0006358c05f445``
    * - Liberty, typical
      - ``portofino_demod_typ.lib``
      - ``views``
      - ``views/``
-     - ``fc27b192080fb5de3cea00e0e42019686636f2cea7c46161b19e1d5f58661c1d``
+     - ``3e568d76b93e7bc98a6261b7112a79596bfdbe4f8c11ace4ca4b4483dd0f65c5``
    * - Liberty, fast
      - ``portofino_demod_fast.lib``
      - ``views``
      - ``views/``
-     - ``8f6f1bc059b7bb4172aa5113d6e4a0bba3cc3df15a3377b2de00bf9718b0564f``
+     - ``10e9a4a81f078b61dc57f43f6e8687f92ed727bd7f542cc0bb1078e1018f17cc``
    * - SPEF, slow (C x 1.12)
      - ``portofino_demod_slow.spef``
      - ``finish``
      - no
-     - ``87bdfb6e4deb3268a3acd33679122b3c3f9f6412f2af59164a06f4c1f8e96f33``
+     - ``8bf5fd993638d92ff1e807f945c150f12b7cecb51e4b58cdffc04dbcd4ab1118``
    * - SPEF, typical
      - ``portofino_demod_typ.spef``
      - ``finish``
      - no
-     - ``89a8102be45fd7986ab91b9b05598d5a1bcd9051c219f0c9ed9f785d90b5db9a``
+     - ``a1937cf27f2a06903281156157955275b166e6b7b6abd995231bed4652a225b3``
    * - SPEF, fast (C x 0.88)
      - ``portofino_demod_fast.spef``
      - ``finish``
      - no
-     - ``00a335e8f915f60242e3cca05d9091a2009ce266c85148e4a75c14a1ec87e4fc``
+     - ``5312ba3705a87f2e6eb5dc1047d28ddf1f7664a2e8e58523b57d111195be2818``
    * - SDC, func
      - ``portofino_demod_func.sdc``
      - ``views``
      - ``views/``
-     - ``4f771ac2ec853b4a42ba3379f08a1c50dd7e70089636f3360b80b69df1534f86``
+     - ``4df38e1bb2fcf53be4080ae1521dcde04f7018d109bbf644f18dea3759a43981``
    * - SDC, shift
      - ``portofino_demod_shift.sdc``
      - ``views``
      - ``views/``
-     - ``2378a98fef09a5f3ce855122dd3b82887bf32e5259409f47f202a0cc7a231b2e``
+     - ``6d22a714eebbacb2f9e43a26bcabaf702d60fdd22d1e3adb95f763314e040923``
    * - pin order
      - ``doc/pins.txt``
      - ``pin-table``
@@ -278,5 +278,5 @@ the release build.
 
 The GDS (120 MB), the netlist (13 MB) and the SPEF files (about 100 MB each)
 are not committed; ``make views`` rebuilds them, and the checksums above
-identify them. The GDS checksum is that of the file that run 015's whole
+identify them. The GDS checksum is that of the file that run 017's whole
 sign-off run read.

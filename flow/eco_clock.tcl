@@ -6,8 +6,11 @@
 # (u_carrier_store.read_stage1/2[2,3], carrier-output port registers) 0.589 ns after the mean arrival of the port
 # registers at the slow corner (0.5 ns allowed with macros; 'signoff help timing', clocks).
 # A register clock pin that reads too much slew, and a port register whose clock arrives outside a window around
-# its clock's mean, is moved to the nearest leaf net of the same clock and the same clock gate that has room under
-# the fanout limit of eight, reads a clean slew, and brings the clock within the window. No cell is added for it.
+# its clock's mean, is moved to another clock net of the same tree branch (the same clock gate or clock port above
+# it, leaf or trunk) that lies within reach, has room under the fanout limit of eight and reads a clean slew. Of
+# those nets a port register takes the one whose arrival lies inside the window and nearest its middle, and any
+# other register the one whose arrival is nearest its own; the pins with the fewest such nets choose first. No cell
+# is added for it.
 # Hold repair, load repair and the routing of the touched nets follow, as in the other ECO stages.
 # A stage that finds no such pin edits nothing and keeps 6_3_skew as it is.
 

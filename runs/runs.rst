@@ -7,7 +7,7 @@ at the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.25 ns
 of setup uncertainty; hold is at the fast corner. A dash is a figure that the
 run did not reach.
 ``signoff.csv`` beside this table is written by ``signoff run --record`` from
-the whole sign-off run of run 015.
+the whole sign-off run of run 017.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +165,12 @@ the whole sign-off run of run 015.
      - 0
      - \-
      - fresh clone; byte-identical to run 014 up to routing
+   * - `017 <017_clock_eco.rst>`_
+     - 9f03b73 (sign-off at 956381b)
+     - whole sign-off: PASS
+     - 0.00
+     - 0.00
+     - +0.02
+     - 0
+     - 0
+     - run 015's build with the clock ECO stage; 53.12%, routed

@@ -2,35 +2,35 @@
 
 portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It takes synchronized DRM robustness mode E symbols of 256 samples from four tuner channels, transforms each symbol to carriers with a radix-2^2 delay-feedback FFT, estimates the channel from the gain references in the FFT domain (time interpolation, a 64-point inverse transform, windowing and a zero-padded forward transform), and delivers equalized carriers with channel state information. It also returns a fine-timing correction to the front end. The block is one hard macro in IHP SG13G2 at 120 MHz with seven single-port SRAMs.
 
-![Routed layout, run 015](runs/015_routed.png)
+![Routed layout, run 017](runs/017_routed.png)
 
-The picture and the figures below are run 015's (runs/015_eco_hold_repair.rst), the build at the head of the history. Its stages up to routing are run 014's, built by `make` from a fresh clone of commit 60bbbe4 into an empty build folder; the flow files that those stages read are the same at commit 251d87d, whose ECO rounds, last ECO stage, finished block and views `make handoff` then built in the same clone. The committed views are that build's (commit 143d4f2). Run 016, a second fresh clone built on the same machine at the same time, repeated every stage up to routing byte for byte, and its first ECO round gave the same log and the same extraction.
+The picture and the figures below are run 017's (runs/017_clock_eco.rst), the build at the head of the history. Its stages up to routing are run 014's, built by `make` from a fresh clone of commit 60bbbe4 into an empty build folder; the flow files that those stages read are unchanged since, and `make handoff` in the same clone then built the two ECO rounds and the useful-skew stage of commit 251d87d (run 015, runs/015_eco_hold_repair.rst) and, at commit 9f03b73, the clock ECO stage, the finished block and the views. The committed views are that build's (commit 6605419). Run 016, a second fresh clone built on the same machine, repeated every stage up to routing byte for byte, and its first ECO round gave the same log and the same extraction.
 
-The head of the history is **not signed off**. The whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 015 read SIGNOFF FAIL (28 checks passed; lock, frozen, levels, faults and record not applicable): every check passed except `clocks`, where one clock net of the tree stage, driven across about 830 um by a long-wire buffer that the stage's `repair_clock_nets` added, gives two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and a port register behind it arrives 0.589 ns after the mean (0.5 ns allowed). The three items now stand in `signoff/pending` with their figures. Run 012, built with the flow of commit 580aa63 before the floorplan folded constant gates, read SIGNOFF PASS (runs/012_release_build.rst); the head no longer builds that database. The project's own checks passed on run 015's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** Besides the clock items, a release judges the mutants with the main bench alone, and that check catches 25 of the 30 drawn mutants where 26 are needed (run again on 2026-12-21 with the same result). Four survivors change only clock-gate enables, an SRAM read enable and carrier-buffer reads, which no port shows, and the fifth is equivalent; sign-off's proofs that would replace them are killed at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). `signoff run --release` was not run on run 015.
+The head of the history is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 017 at commit 956381b read SIGNOFF PASS (29 checks passed; lock, frozen, levels, faults and record not applicable), and `signoff/pending` is empty. Run 015's whole run had failed only `clocks`: one clock net of the tree stage, driven about 1,000 um by a long-wire buffer of `repair_clock_nets`, gave two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and four carrier-output registers behind it arrived up to 0.589 ns after the port registers' mean (0.5 ns allowed). The clock ECO stage (`flow/eco_clock.tcl`) moves such register clock pins to another net of the same tree branch, without adding a cell; the tree stage itself still adds that long-wire buffer. The project's own checks passed on run 017's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** A release judges the mutants with the main bench alone, and that check catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable and carrier-buffer reads, which no port shows, and the fifth is equivalent; sign-off's proofs that would replace them are killed at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). `signoff run --release` on run 017 at commit 956381b read SIGNOFF FAIL on that check alone (29 passed; `mutants` 25 of 30 caught, 83.3% against 85%); every other check passed under the release bars.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | met, worst +0.063 ns; run 012: +0.013 ns | sign-off, run 015 |
-| recovery | not negative | met | sign-off, run 015 |
-| hold | not negative at slow, typical and fast, 50 ps | met at every corner, worst +0.028 ns (fast corner) | sign-off, run 015 |
-| port budgets and clocks | 3.3 ns and 9.0 ns, registers within 300 ps of the mean, clock skew and slew | budgets met in func and shift; **not met**: one port register 0.589 ns from the mean (0.5 ns allowed) and 2 clock pins at 244.71 ps of slew at the typical corner (150 ps allowed), in `signoff/pending`; run 012 met both | sign-off, run 015 |
-| slew, capacitance, fanout | Liberty's, fanout 8 | met; every SRAM data output at most 56.94 fF against 64 fF (slow corner, flow's extraction) | sign-off, run 015 |
-| antenna | no violation | met | sign-off, run 015 |
-| symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | sign-off bench, run 015 |
-| latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | sign-off bench, run 015 |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes (16 of 16 items); 99.9% lines, 99.5% branches by the main bench alone; 29 of 30 and 16 of 20 mutants with the gating probes' extra bench, 25 of 30 and 16 of 20 by the main bench alone, as a release judges them (mutant check alone, 2026-12-21) | sign-off, run 015 |
-| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis by the flow's unit report (11,516 flip-flops, 161 clock gates, seven SRAMs), 75,825 by sign-off's count; 105,069 standard cells placed | runs 014 and 015 |
-| utilization and outline | 53%, about 3.5:1 | 53.12% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `make check-outline`, run 015 |
-| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.30 mW, 11.3%; quarter rate 31.69 mW, 34.8% of 91.07 mW at full load (typical corner, extracted) | `make check-power`, run 015 |
-| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, no chain inverts, every chain shifts; chain order file written | `make scan-shift`, run 015 |
-| four-state reset | no control output unknown after reset | none, after both resets and each alone | `make reset-xcheck`, run 015 |
-| reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, run 015 |
-| IR drop | 3% per rail | VDD 13.0 mV (1.09%), VSS 0.93 mV (0.08%), at 95.9 mW | sign-off, run 015 |
-| DRC | the kit's deck | no violation in the kit's main decks; the extra-rule decks not run (see Sign-off) | sign-off, run 015 |
-| LVS | clean | clean (12 of 12 items; the SRAMs as the kit's black boxes) | sign-off, run 015 |
-| gate simulation | bench on the synthesized and final netlists | met (24 of 24) | sign-off, run 015 |
-| RTL match | the final netlist matches the RTL | met (7 of 7); runs 008 to 010: 2 of 11,574 registers differed (`mu_error[8:7]`) before the RTL stated two constant bits | sign-off, run 015 |
-| views | the timing models agree with the routed block; the LEF with the database | every setup, hold and clock-to-output arc within 1.00 ps at slow, typical and fast (tolerance 10 ps); LEF size, 275 pins, supply pins and obstructions match | `make check-views`, `make check-lef`, run 015 |
+| setup, core clock | 8.333 ns (120 MHz) at 1.08 V, 125 C, maximum RC, 5% OCV, 250 ps | met, worst +0.064 ns; run 015: +0.063 ns | sign-off, run 017 |
+| recovery | not negative | met | sign-off, run 017 |
+| hold | not negative at slow, typical and fast, 50 ps | met at every corner, worst +0.023 ns (fast corner) | sign-off, run 017 |
+| port budgets and clocks | 3.3 ns and 9.0 ns, port registers within 500 ps of the mean (with SRAMs), clock slew 150 ps at typical | budgets met in func and shift; port registers at most 0.390 ns from the mean (core clock, slow corner; run 015: 0.589 ns); clock-pin slew at most 110.96 ps at the typical corner (run 015: 244.71 ps) | sign-off, run 017 |
+| slew, capacitance, fanout | Liberty's, fanout 8 | met; every SRAM data output at most 56.94 fF against 64 fF (slow corner, flow's extraction) | sign-off, run 017 |
+| antenna | no violation | met | sign-off, run 017 |
+| symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | sign-off bench, run 017 |
+| latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | sign-off bench, run 017 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes (16 of 16 items); 99.9% lines, 99.5% branches by the main bench alone; 29 of 30 and 16 of 20 mutants with the gating probes' extra bench, 25 of 30 by the main bench alone, as a release judges them (`signoff run --release`, run 017) | sign-off, run 017 |
+| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis by the flow's unit report (11,516 flip-flops, 161 clock gates, seven SRAMs), 75,825 by sign-off's count; 105,071 standard cells placed | runs 014 and 017 |
+| utilization and outline | 53%, about 3.5:1 | 53.12% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `make check-outline`, run 017 |
+| standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.30 mW, 11.3%; quarter rate 31.69 mW, 34.8% of 91.07 mW at full load (typical corner, extracted) | `make check-power`, run 017 |
+| scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, no chain inverts, every chain shifts; chain order file written | `make scan-shift`, run 017 |
+| four-state reset | no control output unknown after reset | none, after both resets and each alone | `make reset-xcheck`, run 017 |
+| reset domains | no pin-reset register reaches the other domain | none | `scripts/check_reset_domains.py`, run 017 |
+| IR drop | 3% per rail | VDD 13.0 mV (1.09%), VSS 0.93 mV (0.08%), at 95.9 mW | sign-off, run 017 |
+| DRC | the kit's deck | no violation in the kit's main decks; the extra-rule decks not run (see Sign-off) | sign-off, run 017 |
+| LVS | clean | clean (12 of 12 items; the SRAMs as the kit's black boxes) | sign-off, run 017 |
+| gate simulation | bench on the synthesized and final netlists | met (24 of 24) | sign-off, run 017 |
+| RTL match | the final netlist matches the RTL | met (7 of 7); runs 008 to 010: 2 of 11,574 registers differed (`mu_error[8:7]`) before the RTL stated two constant bits | sign-off, run 017 |
+| views | the timing models agree with the routed block; the LEF with the database | every setup, hold and clock-to-output arc within 0.96 ps at slow, typical and fast (tolerance 10 ps); LEF size, 275 pins, supply pins and obstructions match | `make check-views`, `make check-lef`, run 017 |
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The project needs these tools on the machine: the sign-off command `signoff` (th
 
 ## Sign-off
 
-`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, two ECO rounds, a last ECO stage for pins over their limits and short SRAM read captures, and the finished block), writes the hand-off views (`make views`), runs `signoff run signoff/portofino_demod.toml -j 8 --record` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make check-lef` and `make check-views` (the LEF abstract and the timing models against the routed block), `make scan-shift` (which also writes the chain order file), `make reset-xcheck`, the reset-domain check, each with its bad case, and `make integration-report` (clock trees, worst paths by class, constant nets, routing per layer and IR drop). It takes about seven hours at eight threads and runs outside CI. The stages are pinned at eight threads, so a rebuild on the same machine repeats a run exactly (runs 014 and 016 up to routing); run 013, on another machine, routed differently.
+`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, two ECO rounds, an ECO stage for pins over their limits and short SRAM read captures, a clock ECO stage for clock-pin slew and the port registers' spread of clock arrival, and the finished block), writes the hand-off views (`make views`), runs `signoff run signoff/portofino_demod.toml -j 8 --record` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make check-lef` and `make check-views` (the LEF abstract and the timing models against the routed block), `make scan-shift` (which also writes the chain order file), `make reset-xcheck`, the reset-domain check, each with its bad case, and `make integration-report` (clock trees, worst paths by class, constant nets, routing per layer and IR drop). It takes about seven hours at eight threads and runs outside CI. The stages are pinned at eight threads, so a rebuild on the same machine repeats a run exactly (runs 014 and 016 up to routing); run 013, on another machine, routed differently.
 
 DRC runs the kit's main decks only: `[decks] extra_rules = false` leaves out the kit's extra rules, as a release of over 10,000 cells does, because one extra-rule deck, single-threaded on the flat layout, had not finished after the check's 180 minutes in run 008's whole run (the other five extra-rule decks found no violation there). Metal density is not checked either, since the layout has no metal fill.
 
