@@ -124,10 +124,10 @@ These are not checked in this release:
   of an SRAM's read enable set aside by rule and redrawn); its 29 other
   checks passed under the release bars, ``record`` included.
 * Runs 014, 015 and 017 built every stage with ``make`` from a fresh clone
-  into an empty build folder, at eight threads, as the flow moved on. Run 016, a second fresh clone on
-  the same machine, repeated the stages up to routing byte for byte and the
-  first ECO round with the same log and extraction; it was stopped in the
-  second round. Run 013, a fresh clone built on another machine than run
+  into an empty build folder, at eight threads, as the flow moved on. Run
+  016, a second fresh clone on the same machine finished at commit 956381b,
+  gave the same netlist, DEF, SPEF, GDS and views as run 017 but for their
+  date fields. Run 013, a fresh clone built on another machine than run
   011, differed from detailed routing on, so a rebuild on another machine
   may route differently.
 

@@ -136,3 +136,18 @@ typical and fast), scan shift through all eight chains, four-state reset
 and reset domains all passed. ``make integration-report`` ran after the
 sign-off run and read every section ("Not computed: none"); ``doc/pins.txt``
 from ``make pin-table`` equals run 015's.
+
+Repeatability
+-------------
+
+Run 016, the second fresh clone (built into its own empty build folder from
+commit 32a8bea, and stopped in the second ECO round last time), was brought
+to commit 956381b and finished with ``make handoff`` at eight threads while
+run 017's sign-off ran. Every stage's product equals run 017's once dates
+are left out: the final netlist ``7_finish.v`` byte for byte, the DEF and
+every SPEF without their date and program lines, the GDS with the dates of
+its library and cell records cleared, and every Liberty, LEF, SDC and stub
+view byte for byte. The ``.odb`` files differ as files, as in runs 014 and
+016 before; the difference was not traced. A rebuild from an empty build
+folder on this machine therefore gives the signed-off block.
+

@@ -157,8 +157,8 @@ the whole sign-off run of run 017.
      - 0
      - 53.12% of a 4,128.00 x 1,179.36 um die, routed
    * - `016 <015_eco_hold_repair.rst>`_
-     - 32a8bea, then 251d87d
-     - first ECO round (stopped in the second)
+     - 32a8bea, then 251d87d and 956381b
+     - finished block and views; equal to run 017 but for dates (`record <017_clock_eco.rst>`_)
      - 0.00
      - 0.00
      - -0.05
