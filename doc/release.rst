@@ -279,4 +279,7 @@ the release build.
 The GDS (120 MB), the netlist (13 MB) and the SPEF files (about 100 MB each)
 are not committed; ``make views`` rebuilds them, and the checksums above
 identify them. The GDS checksum is that of the file that run 017's whole
-sign-off run read.
+sign-off run read. The SPEF files and the GDS carry the date they were
+written, so a rebuild gives other checksums for them: without their date
+fields, run 016's files and those of a rebuild at commit a3f53d7 equal
+run 017's.

@@ -151,3 +151,9 @@ view byte for byte. The ``.odb`` files differ as files, as in runs 014 and
 016 before; the difference was not traced. A rebuild from an empty build
 folder on this machine therefore gives the signed-off block.
 
+Commit a3f53d7 changed only the header comment of ``flow/eco_clock.tcl``,
+which changes the clock stage's input hash. ``make handoff`` in run 017's
+clone at that commit ran the clock stage, the finished block and the views
+again, and gave the same netlist byte for byte and the same DEF, SPEF and
+GDS but for their date fields, with the same seven moves in the log.
+

@@ -36,7 +36,8 @@ step reset_domains_cases python3 scripts/check_reset_domains.py --case tests/cas
 step reset_domains python3 scripts/check_reset_domains.py
 step reset_xcheck make reset-xcheck
 
-echo "ci: open items are listed in signoff/pending"
+open_items=$(grep -c . signoff/pending || true)
+echo "ci: ${open_items} open items in signoff/pending"
 if [ $failed -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"
 fi
