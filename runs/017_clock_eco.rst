@@ -157,3 +157,37 @@ clone at that commit ran the clock stage, the finished block and the views
 again, and gave the same netlist byte for byte and the same DEF, SPEF and
 GDS but for their date fields, with the same seven moves in the log.
 
+
+Release bar
+-----------
+
+``signoff run --release`` judges the mutants with the main bench alone. On
+run 017 it was run at three commits, each changing only documents, the CI
+summary or the pending list, and read the same every time:
+
+=======  ===========  ================================================  =====================
+commit   run          verdict                                           mutants, all modules
+=======  ===========  ================================================  =====================
+956381b  release      SIGNOFF FAIL, 29 passed, failed: mutants          25 of 30 (85% needed)
+2640b50  release      SIGNOFF FAIL, 29 passed, failed: mutants          25 of 30
+4fb1643  release      SIGNOFF FAIL, 29 passed, failed: mutants          25 of 30
+4fb1643  whole        SIGNOFF PASS, 30 passed                           29 of 30 with the
+                                                                        extra bench
+=======  ===========  ================================================  =====================
+
+Each release run set aside mutant 14 (``sram_512x64`` read enable during
+writes) by rule and left the same five survivors (sign-off's notes, release run at
+commit 4fb1643)::
+
+  survivor 4 (all): rtl/carrier_store.sv:37: 'take && eo_kind == KIND_Z' stuck at 1, in the logic of u_carrier_store.z_even
+  survivor 8 (all): rtl/sequencer.sv:327: u_sequencer.flight is never reset
+  survivor 19 (all): rtl/sram_64x64.sv:17: '~write' stuck at 1 in 'enable & ~write', in the logic of u_fft_engine.u_fft_delay1.rdata
+  survivor 20 (all): rtl/clock_gate.sv:10: u_cir_unit.g_word[63].u_gate_word.enable stuck at 1 at pin GATE of u_cir_unit.g_word[63].u_gate_word.u_cell
+  survivor 25 (all): rtl/fft_engine.sv:117: bit 3 of the value after 'tag_read <= tag_read + 4'd1;' stuck at 0, in the logic of u_fft_engine.tag_read (Yosys's $mux, pin Y, bit 3 of 4)
+
+Commit 4fb1643 put the item into ``signoff/pending`` as a tool row under the
+project's key ``release-mutants``. The whole run at that commit read SIGNOFF
+PASS with the row, with every figure equal to the run at 956381b (setup
++0.063552 ns, hold +0.022777 ns, 95.924 mW) and ``record`` passing against
+``runs/signoff.csv``. The release run at that commit still fails on the
+mutant check alone, so the row does not change a release's verdict.

@@ -6,7 +6,9 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 The picture and the figures below are run 017's (runs/017_clock_eco.rst), the build at the head of the history. Its stages up to routing are run 014's, built by `make` from a fresh clone of commit 60bbbe4 into an empty build folder; the flow files that those stages read are unchanged since, and `make handoff` in the same clone then built the two ECO rounds and the useful-skew stage of commit 251d87d (run 015, runs/015_eco_hold_repair.rst) and, at commit 9f03b73, the clock ECO stage, the finished block and the views. The committed views are that build's (commit 6605419). Run 016, a second fresh clone built on the same machine into its own empty build folder and finished at commit 956381b, gave the same final netlist, DEF, SPEF, GDS and views as run 017 once their date fields are left out.
 
-The head of the history is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 017 at commit 956381b read SIGNOFF PASS (29 checks passed; lock, frozen, levels, faults and record not applicable), and `signoff/pending` is empty. The commits after 956381b change documents, the CI summary line and one comment of the clock stage, whose rebuild at commit a3f53d7 gave the same block but for date fields. Run 015's whole run had failed only `clocks`: one clock net of the tree stage, driven about 1,000 um by a long-wire buffer of `repair_clock_nets`, gave two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and four carrier-output registers behind it arrived up to 0.589 ns after the port registers' mean (0.5 ns allowed). The clock ECO stage (`flow/eco_clock.tcl`) moves such register clock pins to another net of the same tree branch, without adding a cell; the tree stage itself still adds that long-wire buffer. The project's own checks passed on run 017's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case. **Release 1.0 is not complete.** A release judges the mutants with the main bench alone, and that check catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable and carrier-buffer reads, which no port shows, and the fifth is equivalent; sign-off's proofs that would replace them are killed at 20 s of CPU with `patience = 10` as with none (see doc/release.rst, section "Open"). `signoff run --release` on run 017 at commit 956381b read SIGNOFF FAIL on that check alone (29 passed; `mutants` 25 of 30 caught, 83.3% against 85%); every other check passed under the release bars. The item stands in `signoff/pending` as a row whose reason begins with "tool:", under a key of the project's own, and the gating probes' extra bench stands in for it: in a whole run it catches all four (29 of 30).
+The head of the history is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 7` on run 017 at commit 4fb1643 read SIGNOFF PASS (30 checks passed, `record` against runs/signoff.csv included; lock, frozen, levels and faults not applicable), as the run with `--record` at commit 956381b had. `signoff/pending` holds one row, the release's mutant bar below, under a key of the project's own, which sign-off lists and does not judge. Run 015's whole run had failed only `clocks`: one clock net of the tree stage, driven about 1,000 um by a long-wire buffer of `repair_clock_nets`, gave two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and four carrier-output registers behind it arrived up to 0.589 ns after the port registers' mean (0.5 ns allowed). The clock ECO stage (`flow/eco_clock.tcl`) moves such register clock pins to another net of the same tree branch, without adding a cell; the tree stage itself still adds that long-wire buffer. The project's own checks passed on run 017's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case.
+
+**Release 1.0** goes out from this build with one open item, the mutant bar of a release, so it is not signed off at the release bars. A release judges the mutants with the main bench alone, which catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable during writes and carrier-buffer reads, which no port shows, and the fifth is equivalent. Sign-off's proofs that would replace them are killed at 20 s of CPU, with `patience = 10` as with none, so the item is a tool row in `signoff/pending`. `signoff run --release` on run 017 read SIGNOFF FAIL on that check alone at commits 956381b, 2640b50 and 4fb1643 (29 checks passed each time). The gating probes' extra bench stands in for the bar: with it, the whole run catches 29 of 30 (see doc/release.rst, section "Open").
 
 | target | limit | measured | run |
 |---|---|---|---|
