@@ -2,11 +2,12 @@
 portofino-demod release 1.0 notes
 =================================
 
-Release 1.0 hands portofino-demod to chip integration as one hard macro of
-4,128.00 by 1,179.36 um in IHP SG13G2, timed at 120 MHz, with seven SRAMs and
-NUM_CHANNELS = 4. The RTL is frozen at commit 8d0c5d9, with the one later
-change that the README describes in its section "RTL freeze". How you place,
-connect, clock and power the block is in *portofino-demod integration notes*.
+Release 1.0, commit a2a74ec, hands portofino-demod to chip integration as
+one hard macro of 4,128.00 by 1,179.36 um in IHP SG13G2, timed at 120 MHz,
+with seven SRAMs and NUM_CHANNELS = 4. The RTL is frozen at commit 8d0c5d9,
+with the one later change that the README describes in its section "RTL
+freeze". How you place, connect, clock and power the block is in
+*portofino-demod integration notes*.
 
 These notes describe the build at the head of the history, run 017 (run
 record *Clock ECO stage: clock-pin slew and port-register spread*): a
