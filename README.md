@@ -21,7 +21,7 @@ The head of the history is **signed off**: the whole `signoff run signoff/portof
 | symbol rate | at most 640 cycles per channel symbol | 611 cycles (workload and three_channels runs) | sign-off bench, run 017 |
 | latency with nothing queued | at most 1,300 cycles | 1,045 cycles (latency run) | sign-off bench, run 017 |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | every run passes (16 of 16 items); 99.9% lines, 99.5% branches by the main bench alone; 29 of 30 and 16 of 20 mutants with the gating probes' extra bench, 25 of 30 by the main bench alone, as a release judges them (`signoff run --release`, run 017) | sign-off, run 017 |
-| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis by the flow's unit report (11,516 flip-flops, 161 clock gates, seven SRAMs), 75,825 by sign-off's count; 105,071 standard cells placed | runs 014 and 017 |
+| size | about 32,000 cells and seven SRAMs | 75,875 cells after synthesis by the flow's unit report (11,516 flip-flops, 161 clock gates, seven SRAMs), 75,825 by sign-off's count; 105,071 standard cells placed. The unit report counts before flattening. Flattening and clean-up then remove 74 cells that drive nothing, 17 of them flip-flops (bit 6 of each `u_fft_engine.tag_fifo` entry and of `eo_tag`, `u_pilot_interp.last[6:1]` and `i_last`, `u_sequencer.ev_length_err[4]`); tie-cell mapping adds 2 cells and buffer insertion 22 `sg13g2_buf_1` (75,875 - 74 + 2 + 22 = 75,825; a scratch synthesis at commit 7a371f9 that listed the cells before and after each step) | runs 014 and 017 |
 | utilization and outline | 53%, about 3.5:1 | 53.12% of a 4,128.00 x 1,179.36 um die (3.50:1), routed | `make check-outline`, run 017 |
 | standard-cell power | idle at most 15%, quarter rate at most 40% of full load | idle 10.30 mW, 11.3%; quarter rate 31.69 mW, 34.8% of 91.07 mW at full load (typical corner, extracted) | `make check-power`, run 017 |
 | scan | eight chains, shift through each | 7 x 1,438 and 1 x 1,433 flip-flops, one lockup latch, no chain inverts, every chain shifts; chain order file written | `make scan-shift`, run 017 |
