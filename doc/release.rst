@@ -87,7 +87,11 @@ not judge it: the whole run at commit 4fb1643 read SIGNOFF PASS with it.
        (signoff 1.6d) on 2026-12-21, the check gave the same 25 of 30, and
        so did ``signoff run --release`` on run 017 at commits 956381b,
        2640b50 and 4fb1643 on 2026-12-22, with the same five survivors and
-       the first proof log empty each time. The
+       the first proof log empty each time. At commit d9fc754 the mutant
+       check alone, from a copy of the configuration without the extra
+       bench, read the same 25 of 30 and the same five survivors, with each
+       survivor's proof log empty (run 017 record, section "Retry of the
+       tool row"). The
        same proof command with the unmutated design on both sides of the
        miter was killed at the 20 s limit (exit status 137, empty log) and
        took 26 s of CPU time without it. Four of the five survivors

@@ -191,3 +191,26 @@ PASS with the row, with every figure equal to the run at 956381b (setup
 +0.063552 ns, hold +0.022777 ns, 95.924 mW) and ``record`` passing against
 ``runs/signoff.csv``. The release run at that commit still fails on the
 mutant check alone, so the row does not change a release's verdict.
+
+Retry of the tool row
+---------------------
+
+The release bar was tried again at commit d9fc754 with sign-off 1.6d. This
+machine held no build database, and a whole ``make signoff`` takes longer than
+runs 013 and 017 show was left before the record had to be committed, so
+``signoff run --release`` itself was not repeated; sign-off refuses
+``--release`` with ``--only``. What was run instead is the mutant check alone,
+``signoff run CONFIG --only mutants -j 12``, with a copy of
+``signoff/portofino_demod.toml`` that drops the ``[[extra_bench]]`` table, so
+that the mutants are judged by the main bench alone, as a release judges them.
+The copy was not committed. It read (187 s)::
+
+  FAIL  mutants      1 of 2 items passed, 187 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+with mutant 14 set aside by rule and the same five survivors (4, 8, 19, 20,
+25) as the three release runs above, plus four survivors in the control draw (90,
+100, 103, 107), which passed with 16 of 20 caught where 14 are needed. Each survivor's proof log
+(``mutants/proofs/proofN.log``) is empty: ``yosys-abc`` runs under
+``prlimit --cpu=20`` and is killed before it prints a verdict, as before. The
+row stays open.

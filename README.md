@@ -8,7 +8,7 @@ The picture and the figures below are run 017's (runs/017_clock_eco.rst), the bu
 
 The head of the history is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 7` on run 017 at commit 4fb1643 read SIGNOFF PASS (30 checks passed, `record` against runs/signoff.csv included; lock, frozen, levels and faults not applicable), as the run with `--record` at commit 956381b had. `signoff/pending` holds one row, the release's mutant bar below, under a key of the project's own, which sign-off lists and does not judge. Run 015's whole run had failed only `clocks`: one clock net of the tree stage, driven about 1,000 um by a long-wire buffer of `repair_clock_nets`, gave two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and four carrier-output registers behind it arrived up to 0.589 ns after the port registers' mean (0.5 ns allowed). The clock ECO stage (`flow/eco_clock.tcl`) moves such register clock pins to another net of the same tree branch, without adding a cell; the tree stage itself still adds that long-wire buffer. The project's own checks passed on run 017's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case.
 
-**Release 1.0** is commit a2a74ec. It goes out from this build with one open item, the mutant bar of a release, so it is not signed off at the release bars. A release judges the mutants with the main bench alone, which catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable during writes and carrier-buffer reads, which no port shows, and the fifth is equivalent. Sign-off's proofs that would replace them are killed at 20 s of CPU, with `patience = 10` as with none, so the item is a tool row in `signoff/pending`. `signoff run --release` on run 017 read SIGNOFF FAIL on that check alone at commits 956381b, 2640b50 and 4fb1643 (29 checks passed each time). The gating probes' extra bench stands in for the bar: with it, the whole run catches 29 of 30 (see doc/release.rst, section "Open").
+**Release 1.0** is commit a2a74ec. It goes out from this build with one open item, the mutant bar of a release, so it is not signed off at the release bars. A release judges the mutants with the main bench alone, which catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable during writes and carrier-buffer reads, which no port shows, and the fifth is equivalent. Sign-off's proofs that would replace them are killed at 20 s of CPU, with `patience = 10` as with none, so the item is a tool row in `signoff/pending`. `signoff run --release` on run 017 read SIGNOFF FAIL on that check alone at commits 956381b, 2640b50 and 4fb1643 (29 checks passed each time). The mutant check alone with the main bench, tried again at commit d9fc754, read the same 25 of 30 and the same survivors (run 017 record, section "Retry of the tool row"). The gating probes' extra bench stands in for the bar: with it, the whole run catches 29 of 30 (see doc/release.rst, section "Open").
 
 | target | limit | measured | run |
 |---|---|---|---|
