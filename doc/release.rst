@@ -140,9 +140,11 @@ These are not checked in this release:
   into an empty build folder, at eight threads, as the flow moved on. Run
   016, a second fresh clone on the same machine finished at commit 956381b,
   gave the same netlist, DEF, SPEF, GDS and views as run 017 but for their
-  date fields. Run 013, a fresh clone built on another machine than run
-  011, differed from detailed routing on, so a rebuild on another machine
-  may route differently.
+  date fields. A fresh clone of commit 68baff6, built into an empty folder
+  on another machine than run 017's, gave every stage figure of runs 014 and
+  017, every committed view byte for byte and SIGNOFF PASS with 30 checks in
+  2 h 39 min at eight threads. Run 013, at an older commit on another
+  machine than run 011, had differed from detailed routing on.
 
 
 Known weaknesses of the specification

@@ -44,7 +44,7 @@ The project needs these tools on the machine: the sign-off command `signoff` (th
 
 ## Sign-off
 
-`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, two ECO rounds, an ECO stage for pins over their limits and short SRAM read captures, a clock ECO stage for clock-pin slew and the port registers' spread of clock arrival, and the finished block), writes the hand-off views (`make views`), runs `signoff run signoff/portofino_demod.toml -j 8 --record` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make check-lef` and `make check-views` (the LEF abstract and the timing models against the routed block), `make scan-shift` (which also writes the chain order file), `make reset-xcheck`, the reset-domain check, each with its bad case, and `make integration-report` (clock trees, worst paths by class, constant nets, routing per layer and IR drop). It takes about seven hours at eight threads and runs outside CI. The stages are pinned at eight threads, so a rebuild on the same machine repeats a run exactly (runs 014 and 016 up to routing); run 013, on another machine, routed differently.
+`make signoff` rebuilds every result from a clean checkout to GDS (synthesis, floorplan, grid, placement with scan, clock tree, routing, two ECO rounds, an ECO stage for pins over their limits and short SRAM read captures, a clock ECO stage for clock-pin slew and the port registers' spread of clock arrival, and the finished block), writes the hand-off views (`make views`), runs `signoff run signoff/portofino_demod.toml -j 8 --record` whole, and then the project's own checks: `make check-outline`, `make check-power` (standard-cell power at idle, quarter rate and full load against the limits), `make check-lef` and `make check-views` (the LEF abstract and the timing models against the routed block), `make scan-shift` (which also writes the chain order file), `make reset-xcheck`, the reset-domain check, each with its bad case, and `make integration-report` (clock trees, worst paths by class, constant nets, routing per layer and IR drop). It takes about 2 h 40 min at eight threads (a fresh clone of commit 68baff6 built into an empty folder on another machine than run 017's took 2 h 39 min, 17 min of it in the sign-off command) and runs outside CI. The stages are pinned at eight threads, so a rebuild repeats a run exactly: that rebuild gave every stage figure of runs 014 and 017, every committed view byte for byte and SIGNOFF PASS with 30 checks (setup +0.063552 ns, hold +0.022777 ns, 95.924 mW). Run 013, at an older commit on another machine, routed differently from run 011.
 
 DRC runs the kit's main decks only: `[decks] extra_rules = false` leaves out the kit's extra rules, as a release of over 10,000 cells does, because one extra-rule deck, single-threaded on the flat layout, had not finished after the check's 180 minutes in run 008's whole run (the other five extra-rule decks found no violation there). Metal density is not checked either, since the layout has no metal fill.
 
