@@ -817,6 +817,90 @@ since they change only at an axil_clk edge, which is also a core_clk edge.
 The core keeps its own copy of the toggle, and the phase is the difference
 of the two.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by the flow's own script at the clock tree stage, from
+the placed flip-flops, and every net in them drives at most eight loads, the
+kit's fanout limit, which sign-off also applies to clock nets.
+
+*Core clock.* ``clk`` enters at the south edge (x = 1,695.36 um). A
+``sg13g2_buf_16`` at the pin drives the centre of an H-tree, which stands at
+the middle of the core's long axis and of the band between the SRAM rows.
+The H-tree splits the 4,108.8 um core into halves, quarters and eight
+columns, and each column into two row pairs and four taps, so that both ends
+of the long axis are reached by paths of equal length. The arms measure
+1,027, 514, 257, 204 and 102 um, and the centre is about 950 um from the pin.
+The arms of 500 um and more are driven by ``sg13g2_buf_16``, and the column
+nodes and taps by ``sg13g2_buf_8``. No repeater is placed on the trunk. A
+repeater would add a cell to every path, and the longest arm costs about
+0.05 ns of wire on global-route estimates (run 018), against 0.19 ns on
+placement estimates, which read every clock wire at the resistance of Metal2.
+The trunk is routed like any clock net on Metal2 to Metal5, with the default
+width and spacing.
+
+Each tap serves a region of about 514 by 204 um. Below the tap every
+flip-flop sits under the same cells by structure:
+
+=====================  ======================================================
+Sinks                  Cells below the tap
+=====================  ======================================================
+small gated branch     region buffer, gate, driver, leaf
+(at most 64 loads)
+medium gated branch    gate, driver, two levels (hangs on the tap)
+(up to 512 loads)
+large gated branch     gate, driver, three levels (hangs on the row pair)
+(over 512 loads)
+ungated flip-flops     region buffer, two ``sg13g2_buf_1``, driver, leaf
+and SRAM clock pins
+=====================  ======================================================
+
+A branch whose loads span more than 700 um (width plus height) takes one
+more level below its driver, which shortens its long nets, and hangs one
+trunk level higher. The driver is a buffer beside its gate, because the
+gate cell (``sg13g2_slgcp_1``) has a weak output and would otherwise set a
+different delay for every branch. The two ``sg13g2_buf_1`` of the ungated
+flip-flops each drive one buffer, as a gate does, and stand in for its delay.
+A gated flip-flop therefore has 11 cells between ``clk`` and its clock pin,
+and an ungated one 12. No delay buffer or dummy load is placed above the
+gates.
+
+Each gated branch is split by location into groups of nearly equal count,
+halving along the longer side, so that its leaves are nearly full. The
+cluster size then follows the flip-flop density rather than a fixed
+diameter. A leaf whose loads span more than 120 um takes ``sg13g2_buf_8`` in
+place of ``sg13g2_buf_4``, and a higher level over 400 um ``sg13g2_buf_16``
+in place of ``sg13g2_buf_8``. The buffer count follows from the leaf fill.
+With 11,668 clock sinks at 7.35 a leaf, the trees take about 1,590 leaves,
+about 220 buffers in the levels above them, 158 drivers and about 160
+trunk, tap and region buffers, close to the 2,063 that run 018's seventh
+tree placed.
+
+*Register clock.* ``s_axil_aclk`` enters at the west edge beside the
+register port. Its 118 flip-flops and three gates are clustered into a tree
+of five levels. The tree hangs below a copy of the core trunk's path from
+its pin to a tap, which has the same seven buffers over the same wire
+lengths, folded in front of the port. A buffer chain alone gains less than
+half of its slow-corner delay at the fast corner, while the core trunk's
+wires keep theirs, so only a copy of the trunk tracks the core clock at both
+corners. A few ``sg13g2_buf_8`` at the root then bring the register clock's
+mean arrival to, or just after, the core clock's at both corners.
+
+*Slew.* The tree stage fails if a flip-flop's clock pin reads more than
+0.30 ns of slew at the slow corner on placement estimates. Run 015's tree
+read 0.540 ns there and 244.71 ps at the typical corner in sign-off, whose
+limit is 150 ps. Scaled by that ratio, the limit reads 0.331 ns on
+estimates.
+
+*Idle power.* The power report by instance, on the idle run's activity,
+attributes the clock network power to the part above the gates, the gates
+and each gated branch. In the idle window of run 018's seventh tree every one
+of the 161 gates stays closed, so no gated branch draws power. The clock
+network then costs 3.67 mW at the typical corner on placement estimates, of
+which the core tree above the gates takes 3.17 mW in 213 cells, the gates'
+clock pins 0.28 mW and the register clock's tree 0.22 mW. The flip-flops'
+2.24 mW (Sequential) belongs to the 458 ungated ones.
+
 Resets
 ~~~~~~
 
@@ -994,7 +1078,9 @@ The outline is about 3.5:1, with its long edges against the front end
 (south) and the channel decoder (north). It is set at RTL freeze by 53%
 utilization, measured as sign-off measures it (cells, taps and macros over
 the core area) on the routed design of the first full pass, after scan, the
-clock tree and repair.
+clock tree and repair. The die is frozen at 4,128.00 by 1,179.36 um. Cell
+area recovered since then, by shared tie cells and a smaller clock tree,
+lowers utilization below 53%, and the outline check fails above 54%.
 
 The macro sizes come from the kit's LEF files
 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/``, the SIZE of each
@@ -1122,8 +1208,17 @@ middle, with stages 1 and 2 over their delay memories and demod_in in the
 south gap. The equalizer and demod_out sit under the north gap, with the
 output registers in the gap next to the pins. The pilot units sit in the
 south-west next to the pilot store, the sequencer at the centre, and regs at
-the west edge beside its pins. The read register and clock gate of each
-carrier buffer sit under that buffer. The carrier read multiplexer and the
+the west edge beside its pins. The clock gate of each carrier buffer sits
+under that buffer. Every SRAM's read registers (64 for each of the seven)
+are fixed in the two rows just outside its halo, each centred on its own
+data pin, with neighbouring bits in alternate rows because the pin pitch
+(11.24 um on the 512x64) is narrower than a scan flip-flop. Each register's
+D pin is then within about 30 um of its data pin, and the long wire lies
+after the register.
+
+Tie cells are shared. Each serves up to eight nearby inputs, mostly the
+reset pins of flip-flops without a reset, and is placed at their centre
+once global placement has placed them. The carrier read multiplexer and the
 gate enables run the long axis, and their pipeline registers are placed
 along it.
 

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_stage 5_1_tree
+report_clock_tree 5_1_tree $tree_clock_slew_limit
 
 # Repair slew and load on the nets that the tree moved, then setup, then hold at both corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -24,5 +25,6 @@ estimate_parasitics -placement
 report_stage 5_cts
 check_electrical 5_cts
 report_clock_skew > $reports/5_cts.skew.txt
+report_clock_tree 5_cts $tree_clock_slew_limit
 
 save_stage 5_cts

@@ -28,10 +28,12 @@ scan_replace
 # Fold gates of constants into tie cells. Synthesis maps each module instance on its own, so a constant that a
 # parent ties to a child's input reaches mapped gates: in run 009 two inverters behind a tie-low cell drove 82 and
 # 79 inputs, and run 013's placed block had 14 more gates with all inputs tied, up to 32 loads each. Each such
-# gate becomes a tie cell of its output value, and the tie cells below then serve each load from beside it.
+# gate becomes a tie cell of its output value.
 fold_constant_gates
 
-# Spread tie cells to their loads
+# Give every load its own tie cell for the first placement pass, which then shares them out
+# Left as synthesis ties them, one net of 11,147 flip-flop resets enters that pass, and the placed worst slack fell
+# by 0.6 ns in a trial.
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 

@@ -9,8 +9,10 @@ set_parasitics
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
+
+# Share tie cells again on the final global placement
+source flow/ties.tcl
+share_tie_cells 8 100
 global_connect
 
 # Legalize

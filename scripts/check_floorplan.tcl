@@ -155,6 +155,66 @@ foreach inst $macros {
 }
 puts "floorplan: halos of [um $halo] um and Metal4 cover checked on [llength $macros] macros"
 
+# Check every SRAM read register sits beside its data pin
+# Repair may buffer a data output, so the trace follows buffers from the pin to each D pin.
+set read_reach 100.0
+proc read_registers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $iterm
+        } elseif {$depth < 8 && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend found {*}[read_registers [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+set read_count 0
+set read_farthest 0.0
+set read_worst ""
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+        set loads [read_registers [$iterm getNet] 0]
+        if {![llength $loads]} {
+            fail "$pin reaches no register"
+            continue
+        }
+        lassign [$iterm getAvgXY] located pin_x pin_y
+        foreach load $loads {
+            set register [plain [[$load getInst] getName]]
+            lassign [$load getAvgXY] found x y
+            if {!$located || !$found} {
+                fail "read register $register of $pin has no location"
+                continue
+            }
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            incr read_count
+            if {$distance > $read_farthest} {
+                set read_farthest $distance
+                set read_worst "$register of $pin"
+            }
+            if {$distance > $read_reach} {
+                fail "read register $register of $pin is [format %.1f $distance] um away, over $read_reach um"
+            }
+        }
+    }
+}
+if {!$read_count} {
+    fail "no SRAM read register found"
+}
+puts "floorplan: $read_count SRAM read registers, farthest [format %.1f $read_farthest] um from its data pin ($read_worst)"
+
 # Check pins are on their edges and never beside a macro
 set sides [dict create]
 foreach bterm [$block getBTerms] {

@@ -2,6 +2,8 @@
 
 set design $::env(DESIGN)
 source flow/$design/setup.tcl
+set frozen_width $die_width
+set frozen_height $die_height
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "outline: FAIL no database (set CHECK_DB)"
     exit 1
@@ -84,19 +86,23 @@ set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_ar
 puts [format "outline: die %.2f x %.2f um, %.0f um2, aspect %.3f" $die_width $die_height [box_area $die] $ratio]
 puts [format "outline: core %.2f x %.2f um, %.0f um2" $core_width $core_height $core_area]
 puts [format "outline: %d standard cells %.0f um2, taps %.0f um2, macros %.0f um2" $cell_count $cell_area $tap_area $macro_area]
-puts [format "outline: utilization %.2f%% (target %.1f%%)" $utilization $target_utilization]
+puts [format "outline: utilization %.2f%% (sized at %.1f%%, at most %.1f%%)" $utilization $target_utilization $max_utilization]
 if {$routed} {
     puts "outline: the database is routed"
 } else {
     puts "outline: the database is not routed, so its cell area is short of the routed figure"
 }
 
-# Hold utilization and aspect to the targets
-# One point allows the core to snap to whole rows and sites at 53%, and 0.1 allows the die to do the same at 3.5:1.
-set utilization_tolerance 1.0
+# Hold the frozen die and its aspect, and cap utilization
+# The die and aspect are frozen at 4,128.00 by 1,179.36 um. Cell area recovered since then lowers utilization
+# below the 53% that sized the die, which is allowed, while more than 54% would leave too little room to route.
+set die_tolerance 0.01
 set ratio_tolerance 0.1
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "utilization %.2f%% is not within %.1f points of %.1f%%" $utilization $utilization_tolerance $target_utilization]
+if {abs($die_width - $frozen_width) > $die_tolerance || abs($die_height - $frozen_height) > $die_tolerance} {
+    fail [format "die %.2f x %.2f um is not the frozen %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+}
+if {$utilization > $max_utilization} {
+    fail [format "utilization %.2f%% is over %.1f%%" $utilization $max_utilization]
 }
 if {abs($ratio - $aspect_ratio) > $ratio_tolerance} {
     fail [format "die aspect %.3f is not within %.2f of %.2f" $ratio $ratio_tolerance $aspect_ratio]
@@ -162,31 +168,11 @@ if {$buffer_count < 3} {
     }
 }
 
-# Derive the outline for the target from this cell area and the core margins
-# The die is held at the ratio, so the margins enter the quadratic for the core height.
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set needed_area [expr {($cell_area + $tap_area + $macro_area) / ($target_utilization / 100.0)}]
-set linear [expr {2.0 * $aspect_ratio * $core_margin_y - 2.0 * $core_margin_x}]
-set height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect_ratio * $needed_area)) / (2.0 * $aspect_ratio)}]
-set width [expr {$needed_area / $height}]
-set rows [expr {int(ceil($height / $row_height - 1e-9))}]
-set sites [expr {int(ceil($width / $site_width - 1e-9))}]
-set snapped_width [expr {$sites * $site_width}]
-set snapped_height [expr {$rows * $row_height}]
-set snapped_utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($snapped_width * $snapped_height)}]
-set die_width_needed [expr {$snapped_width + 2.0 * $core_margin_x}]
-set die_height_needed [expr {$snapped_height + 2.0 * $core_margin_y}]
-puts [format "outline: at %.1f%% the core needs %.0f um2, %.2f x %.2f um at a %.2f:1 die" \
-    $target_utilization $needed_area $width $height $aspect_ratio]
-puts [format "outline: on the grid %d sites by %d rows, core %.2f x %.2f um (%.2f%%), die %.2f x %.2f um, aspect %.3f" \
-    $sites $rows $snapped_width $snapped_height $snapped_utilization $die_width_needed $die_height_needed \
-    [expr {$die_width_needed / $die_height_needed}]]
+# Check that the north row fits the core
 set north_needed [expr {$buffer_width + ($buffer_count - 2) * $macro_spacing + $gap_needed}]
-puts [format "outline: the north row needs %.2f um of core width" $north_needed]
-if {$snapped_width < $north_needed} {
-    fail [format "the derived core is %.2f um wide, under the %.2f um that the north row needs" $snapped_width $north_needed]
+puts [format "outline: the north row needs %.2f um of the core's %.2f um" $north_needed $core_width]
+if {$core_width < $north_needed} {
+    fail [format "the core is %.2f um wide, under the %.2f um that the north row needs" $core_width $north_needed]
 }
 
 if {$failures} {

@@ -260,8 +260,11 @@ proc clock_path_pins {pin scene clock} {
 
 # Role of a clock tree cell, from the names that the tree builder and the flow give
 proc tree_role {name} {
-    foreach {prefix role} {clkbuf_leaf "leaf buffers" clkbuf "tree buffers" delaybuf "delay buffers of the tree builder"
-            clkbalance "root delay chain" clksplit "fanout split buffers" clkload "dummy loads"} {
+    foreach {prefix role} {clkport "port buffers" clktrunk "trunk buffers" clkcolumn "column buffers" clktap "tap buffers"
+            clkregion "region buffers" clkgate "gated branch buffers" clkregsgate "gated branch buffers"
+            clkregstrunk "register clock trunk copy" clkregs "register clock buffers" clkbalance "root delay chain"
+            clkbuf_leaf "leaf buffers" clkbuf "tree buffers" delaybuf "delay buffers of the tree builder"
+            clksplit "fanout split buffers" clkload "dummy loads"} {
         if {[string match $prefix* $name]} {
             return $role
         }

@@ -1,105 +1,39 @@
 # portofino_demod clock tree
 
-# Cluster at most eight sinks a leaf buffer, because the kit's Liberty caps every net at a fanout of eight.
-# Buffers 250 um apart on the trunk kept the insertion delay under 2 ns across the 3.4 mm outline, against 2.8 ns at 100 um.
-# Only the root takes sg13g2_buf_16. With it in the list the tree used 3,125 of them, and the ungated part alone
-# made idle power 16.8% of full load, over the 15% limit.
-clock_tree_synthesis \
-    -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 250
-
-# The tree builder hangs every leaf cluster of a small gated branch on the branch's root buffer:
-# in run 007 ten such roots drove 16 or 32 loads against the fanout limit of eight.
-# Split each clock net over the limit by halving its loads along the longer side of their bounding box,
-# and drive each part from a buffer at the part's centre.
-proc split_loads {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
-}
-
-proc split_clock_fanout {limit buffer_cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set over {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                if {!$found} {
-                    lassign [[$iterm getInst] getLocation] x y
-                }
-                lappend loads [list [$iterm getName /] $x $y]
-            }
-        }
-        if {[llength $loads] > $limit} {
-            lappend over [list [$net getName] $loads]
-        }
-    }
-    set added 0
-    set net_index 0
-    foreach entry $over {
-        lassign $entry net_name loads
-        set parts [split_loads $loads $limit]
-        if {[llength $parts] > $limit} {
-            error "clock net $net_name has [llength $loads] loads, too many for one level of split buffers"
-        }
-        set index 0
-        foreach part $parts {
-            set xs [lmap load $part {lindex $load 1}]
-            set ys [lmap load $part {lindex $load 2}]
-            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-            set pins [lmap load $part {lindex $load 0}]
-            insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $pins -location [list $x $y] \
-                -buffer_name "clksplit_${net_index}_$index" -net_name "clksplitnet_${net_index}_$index"
-            incr index
-            incr added
-        }
-        puts "clock split: $net_name, [llength $loads] loads in [llength $parts] parts"
-        incr net_index
-    }
-    # Mark the new nets as clock nets, like the rest of the tree
-    foreach net [$block getNets] {
-        if {[string match clksplitnet_* [$net getName]]} {
-            $net setSigType CLOCK
-        }
-    }
-    puts "clock split: $added buffers on [llength $over] nets"
-}
-split_clock_fanout 8 sg13g2_buf_8
+# Build both clock trees by structure
+source flow/$design/clock_core.tcl
 
 # The SoC delivers s_axil_aclk edge-aligned with clk, and the two clocks are timed together.
-# The register port sits at the west edge next to its clock pin, so its tree is about 2.3 ns shorter than the
-# core clock's at the slow corner (run 009's first tree): core-to-register paths lost that much setup, and
-# register-to-core paths needed 1.8 ns of hold delay cells. Delay the register clock at its root with a chain of
-# clock buffers until the mean arrivals at the two clocks' registers are within half a buffer of each other.
-proc register_clock_mean {clock} {
-    set total 0.0
-    set count 0
+# The register port sits at the west edge next to its clock pin, so its tree is shorter than the core clock's:
+# core-to-register paths lose setup by the difference, and register-to-core paths need hold delay cells.
+# Its tree copies the core trunk's path, and a chain of clock buffers at its root then adds what the core
+# clock's branches take beyond it, until its registers' mean arrival is at or just after the core clock's.
+source flow/clock_report.tcl
+
+proc register_clock_mean {clock scene} {
+    set arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
-        set total [expr {$total + $arrival}]
-        incr count
+        set found [tree_arrivals $pin $scene max]
+        if {[dict exists $found $clock]} {
+            lappend arrivals [dict get $found $clock]
+        }
     }
-    if {$count == 0} {
+    if {![llength $arrivals]} {
         error "no register clock pin of $clock has an arrival"
     }
-    return [expr {$total / $count}]
+    return [tree_mean $arrivals]
+}
+
+proc register_clock_gaps {late_clock early_clock} {
+    estimate_parasitics -placement
+    set gaps {}
+    foreach scene {slow fast} {
+        foreach side {max min} {
+            sta::worst_slack_scene [sta::find_scene $scene] $side
+        }
+        lappend gaps [expr {[register_clock_mean $late_clock $scene] - [register_clock_mean $early_clock $scene]}]
+    }
+    return $gaps
 }
 
 proc balance_clock_root {late_clock early_clock port buffer_cell max_buffers} {
@@ -112,14 +46,10 @@ proc balance_clock_root {late_clock early_clock port buffer_cell max_buffers} {
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
     for {set count 0} {$count < $max_buffers} {incr count} {
-        estimate_parasitics -placement
-        set late [register_clock_mean $late_clock]
-        set early [register_clock_mean $early_clock]
-        set gap [expr {$late - $early}]
-        if {$count == 0} {
-            puts [format "clock balance: mean arrival %s %.3f ns, %s %.3f ns" $late_clock $late $early_clock $early]
-        }
-        if {$gap < 0.05} break
+        lassign [register_clock_gaps $late_clock $early_clock] slow_gap fast_gap
+        puts [format "clock balance: %d buffers, %s leads %s by %.3f ns at slow and %.3f ns at fast" \
+            $count $late_clock $early_clock $slow_gap $fast_gap]
+        if {$slow_gap <= 0.0 && $fast_gap <= 0.0} break
         set net [$bterm getNet]
         set loads {}
         foreach iterm [$net getITerms] {
@@ -135,15 +65,11 @@ proc balance_clock_root {late_clock early_clock port buffer_cell max_buffers} {
             }
         }
     }
-    estimate_parasitics -placement
-    puts [format "clock balance: %d buffers ahead of %s; mean arrival %s %.3f ns, %s %.3f ns" $count $port \
-        $late_clock [register_clock_mean $late_clock] $early_clock [register_clock_mean $early_clock]]
 }
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
 balance_clock_root core_clk axil_clk s_axil_aclk sg13g2_buf_8 40
-repair_clock_nets
 
 # Legalize the tree buffers
 detailed_placement

@@ -93,6 +93,104 @@ foreach inst [concat $carrier_buffers [list $pilot_store $delay0 $delay1]] {
 # Keep standard cells out of the halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Find each SRAM's read registers
+# Read data is registered at once, and the registers take their word enable from a clock gate, so every data
+# output drives the D pin of its register with no gate between. A data output that does not is an error.
+proc data_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Fix each read register in the rows just outside the halo, centred on its own data pin
+# Registers are fixed rather than fenced in a region per SRAM. A region holds no register to its own pin along the
+# macro's 763 um of data pins, and its small overflow made global placement start timing-driven repair at once.
+# Each register is spaced for the scan flip-flop that replaces it later in this stage, and neighbouring bits take
+# alternate rows where the pin pitch is narrower than that flip-flop.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+foreach sram [concat $carrier_buffers [list $pilot_store $delay0 $delay1]] {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set registers [data_registers [$iterm getNet]]
+        if {[llength $registers] != 1} {
+            error "[[$iterm getMTerm] getName] of [$sram getName] drives [llength $registers] registers directly, not one"
+        }
+        lassign [$iterm getAvgXY] located x y
+        lappend pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [lindex $registers 0]]
+    }
+    if {![llength $pins]} {
+        error "no read register found for [$sram getName]"
+    }
+    set pins [lsort -real -index 0 $pins]
+
+    # Size the slots for the scan flip-flop
+    set slot 0.0
+    foreach pin $pins {
+        set master [[lindex $pin 2] getMaster]
+        set scan_master [[ord::get_db] findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+        if {$scan_master eq "NULL"} {
+            set scan_master $master
+        }
+        set slot [expr {max($slot, [$scan_master getWidth] / double($dbu))}]
+    }
+    set pitch inf
+    foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+        set pitch [expr {min($pitch, [lindex $right 0] - [lindex $left 0])}]
+    }
+    set rows [expr {[llength $pins] > 1 ? int(ceil($slot / $pitch)) : 1}]
+
+    # Take the rows nearest the pins
+    set box [$sram getBBox]
+    if {[lindex $pins 0 1] < ([$box yMin] + [$box yMax]) / 2.0 / $dbu} {
+        set first [expr {$core_bottom + (floor(([$box yMin] / double($dbu) - $macro_halo - $core_bottom) / $row_height) - 1) * $row_height}]
+        set step [expr {-$row_height}]
+    } else {
+        set first [expr {$core_bottom + ceil(([$box yMax] / double($dbu) + $macro_halo - $core_bottom) / $row_height) * $row_height}]
+        set step $row_height
+    }
+
+    # Place and fix each register
+    set farthest 0.0
+    set previous [lrepeat $rows -inf]
+    set bit 0
+    foreach pin $pins {
+        lassign $pin pin_x pin_y inst
+        set row [expr {$bit % $rows}]
+        set y [expr {$first + $row * $step}]
+        set x [expr {$core_left + round(($pin_x - $slot / 2.0 - $core_left) / $site_width) * $site_width}]
+        if {$x < [lindex $previous $row] + $slot} {
+            error "read registers of [$sram getName] overlap at x = [format %.2f $x] um"
+        }
+        lset previous $row $x
+        set orient ""
+        foreach site_row [$block getRows] {
+            set area [$site_row getBBox]
+            if {[$area yMin] == round($y * $dbu) && [$area xMin] <= round($x * $dbu) && [$area xMax] >= round(($x + $slot) * $dbu)} {
+                set orient [$site_row getOrient]
+            }
+        }
+        if {$orient eq ""} {
+            error "no row takes the read register [$inst getName] at ([format %.2f $x] [format %.2f $y]) um"
+        }
+        $inst setOrient $orient
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        lassign [[$inst findITerm D] getAvgXY] located d_x d_y
+        set farthest [expr {max($farthest, abs($d_x / double($dbu) - $pin_x) + abs($d_y / double($dbu) - $pin_y))}]
+        incr bit
+    }
+    set low [expr {min($first, $first + ($rows - 1) * $step)}]
+    puts [format "read registers of %s: %d fixed in %d rows from y = %.2f um, farthest D pin %.1f um from its data pin" \
+        [$sram getName] [llength $pins] $rows $low $farthest]
+}
+
 # Close Metal4 over each SRAM between its supply pins
 # The macro's own obstructions already close Metal1 to Metal3 everywhere but at its signal pins.
 set metal4 [$tech findLayer Metal4]

@@ -15,6 +15,7 @@ set core_margin_y 11.34
 set macro_halo 15.0
 set macro_spacing 10.0
 set target_utilization 53.0
+set max_utilization 54.0
 set aspect_ratio 3.5
 
 # Pin edges
@@ -41,6 +42,12 @@ set timing_driven_placement 1
 # Scan
 set scan_chains 8
 set lockup_cell sg13g2_dllrq_1
+
+# Clock tree
+# Run 015's stock tree read 0.540 ns of clock-pin slew at the slow corner on placement estimates and 244.71 ps at
+# the typical corner in sign-off, whose limit is 150 ps. Scaled by that ratio, the limit reads 0.331 ns on
+# estimates, and the tree stage fails above 0.30 ns to keep a tenth in hand.
+set tree_clock_slew_limit 0.30
 
 # Repair
 # Sign-off reads slew and load at maximum RC, 12% over the extraction rules' nominal values: keep 20% in hand.
