@@ -42,15 +42,15 @@ proc tree_mean {values} {
     return [expr {$total / max(1, [llength $values])}]
 }
 
-# Walk a clock network from a port, counting the cells above each sink
+# Walk a clock network from a port, counting the cells above each sink and naming the gate above it
 proc tree_walk {port} {
     set cells {}
     set sinks {}
     set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set queue [list [list $net 0]]
+    set queue [list [list $net 0 ""]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item net depth
+        lassign $item net depth gate
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -62,12 +62,13 @@ proc tree_walk {port} {
                 }
             }
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_*gcp* $master]} {
-                dict set cells [$inst getName] [list $master [expr {$depth + 1}] [llength $outputs]]
+                dict set cells [$inst getName] [list $master [expr {$depth + 1}] [llength $outputs] $gate]
+                set below [expr {[string match *gcp* $master] ? [$inst getName] : $gate}]
                 foreach output $outputs {
-                    lappend queue [list $output [expr {$depth + 1}]]
+                    lappend queue [list $output [expr {$depth + 1}] $below]
                 }
             } else {
-                lappend sinks [list $iterm $master $depth]
+                lappend sinks [list $iterm $master $depth $gate]
             }
         }
     }

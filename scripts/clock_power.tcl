@@ -38,31 +38,24 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 
 # Walk each clock from its port and sort its cells into the part above the gates and each gated branch
-set block [ord::get_db_block]
+source flow/clock_report.tcl
 set parts [dict create]
-set branch_of [dict create]
 foreach port {clk s_axil_aclk} {
-    set queue [list [list [[$block findBTerm $port] getNet] "$port above the gates"]]
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net part
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                if {[string match "* above the gates" $part]} {
-                    dict lappend parts "$part, $master" [$inst getName]
-                } else {
-                    dict lappend parts $part [$inst getName]
-                }
-                lappend queue [list [[$inst findITerm X] getNet] $part]
-            } elseif {[string match sg13g2_*gcp* $master]} {
-                dict lappend parts "$port gates" [$inst getName]
-                lappend queue [list [[$inst findITerm GCLK] getNet] "branch [$inst getName]"]
-            } elseif {[string match sg13g2_*df* $master] || [string match sg13g2_dl* $master]} {
-                dict lappend parts "flip-flops under $part" [$inst getName]
-            }
+    lassign [tree_walk $port] cells sinks
+    dict for {name cell} $cells {
+        lassign $cell master depth outputs gate
+        if {[string match *gcp* $master]} {
+            dict lappend parts "$port gates" $name
+        } elseif {$gate eq ""} {
+            dict lappend parts "$port above the gates, $master" $name
+        } else {
+            dict lappend parts "branch $gate" $name
+        }
+    }
+    foreach sink $sinks {
+        lassign $sink iterm master depth gate
+        if {$gate ne ""} {
+            dict lappend parts "flip-flops under branch $gate" [[$iterm getInst] getName]
         }
     }
 }

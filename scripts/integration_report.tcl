@@ -216,19 +216,10 @@ proc route_length {net} {
     return $total
 }
 
-# Arrival of the rising clock edge at a pin on one side (min or max) at one corner, for each clock that reaches it
+# Arrival of the rising clock edge at a pin on one side (min or max) at one corner, for each clock that reaches it, in seconds
+source flow/clock_report.tcl
 proc clock_arrivals {pin scene side} {
-    set found {}
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_scene clock]} continue
-        if {$path_scene ne $scene} continue
-        dict set found $clock [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-    }
-    $paths finish
-    return $found
+    return [dict map {clock arrival} [tree_arrivals $pin $scene $side] {expr {$arrival * 1e-9}}]
 }
 
 # Latency of a sink at one corner, midway between its early and late arrival as the port budgets count it

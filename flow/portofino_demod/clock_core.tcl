@@ -358,6 +358,32 @@ proc trunk_node {role name x y loads} {
     drive [[$buffer findITerm X] getNet] $loads
     return [$buffer findITerm A]
 }
+
+# Pair nodes {position input} level by level into one along x or y, with the branches hung at each level
+proc pair_up {nodes axis fixed role prefix extras} {
+    set level 0
+    while {[llength $nodes] > 1} {
+        set next {}
+        set index 0
+        foreach {first second} $nodes {
+            set position [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+            set loads [list [lindex $first 1] [lindex $second 1]]
+            if {[dict exists $extras [list $level $index]]} {
+                lappend loads {*}[dict get $extras [list $level $index]]
+            }
+            set point [list $fixed $position]
+            if {$axis eq "x"} {
+                set point [list $position $fixed]
+            }
+            lappend next [list $position [trunk_node $role ${prefix}_${level}_$index {*}$point $loads]]
+            incr index
+        }
+        set nodes $next
+        incr level
+    }
+    return [lindex $nodes 0 1]
+}
+
 set centre_y [expr {$band_bottom + $core_height / 2}]
 set nodes {}
 for {set column 0} {$column < $columns} {incr column} {
@@ -371,43 +397,23 @@ for {set column 0} {$column < $columns} {incr column} {
         set y [expr {$band_bottom + ($row + 0.5) * $row_height}]
         lappend column_nodes [list $y [trunk_node tap clktap_${column}_$row $x $y $tap_loads]]
     }
-    set level 0
-    while {[llength $column_nodes] > 1} {
-        set next {}
-        set index 0
-        foreach {lower upper} $column_nodes {
-            set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2}]
-            set loads [list [lindex $lower 1] [lindex $upper 1]]
-            if {[dict exists $column_gates [list $column $level $index]]} {
-                lappend loads {*}[dict get $column_gates [list $column $level $index]]
-            }
-            lappend next [list $y [trunk_node column clkcolumn_${column}_${level}_$index $x $y $loads]]
-            incr index
+    set extras [dict create]
+    dict for {key loads} $column_gates {
+        lassign $key gate_column level index
+        if {$gate_column == $column} {
+            dict set extras [list $level $index] $loads
         }
-        set column_nodes $next
-        incr level
     }
-    lappend nodes [list $x [lindex $column_nodes 0 1]]
+    lappend nodes [list $x [pair_up $column_nodes y $x column clkcolumn_$column $extras]]
 }
 
-# Pair the nodes level by level up to the centre
-set level 0
-while {[llength $nodes] > 1} {
-    set next {}
-    set index 0
-    foreach {left right} $nodes {
-        set x [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
-        lappend next [list $x [trunk_node trunk clktrunk_${level}_$index $x $centre_y [list [lindex $left 1] [lindex $right 1]]]]
-        incr index
-    }
-    set nodes $next
-    incr level
-}
+# Pair the column nodes level by level up to the centre
+set centre [pair_up $nodes x $centre_y trunk clktrunk {}]
 
 # Drive the centre from a buffer at the clock port
 lassign [pin_xy_port $clock_port] port_x port_y
 set port_y [expr {max($port_y, [$core yMin])}]
-set port_buffer [trunk_node port clkport $port_x $port_y [list [lindex $nodes 0 1]]]
+set port_buffer [trunk_node port clkport $port_x $port_y [list $centre]]
 $port_buffer connect $clock_net
 puts "clock tree: $built buffers in the core tree"
 
