@@ -971,6 +971,13 @@ is about 1,340 long, and one load takes about 54 us at 25 MHz. The SRAMs are
 not in the chains. Their read registers are, and their BIST inputs are tied
 off, so the memory arrays have no test access from this block.
 
+The chains are first stitched by location, and the clock tree stage then
+reorders each chain's core clock part so that the flip-flops of one leaf
+clock net follow each other, where the chain first reaches one of them. A
+shift path then crosses from one leaf to another only about 1,800 times in
+all, against almost every step before, and far fewer of them need hold
+delay (see `Clock trees`_).
+
 
 Power
 -----

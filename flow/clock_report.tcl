@@ -57,8 +57,9 @@ proc tree_walk {port} {
             set master [[$inst getMaster] getName]
             set outputs {}
             foreach other [$inst getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                    lappend outputs [$other getNet]
+                set output [$other getNet]
+                if {[$other isOutputSignal] && $output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+                    lappend outputs $output
                 }
             }
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_*gcp* $master]} {

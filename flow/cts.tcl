@@ -8,6 +8,10 @@ set_parasitics
 # Build the tree
 source flow/$design/clock.tcl
 
+# Order the scan chains by leaf clock net
+source flow/scan_order.tcl
+order_scan_chains $scan_chains
+
 # Read the constraints again against the built tree, so that port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
