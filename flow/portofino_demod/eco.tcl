@@ -143,16 +143,18 @@ eco_slacks eco_electrical
 # A later round may size the buffers that an earlier one put beside SRAM outputs: they drive the long wire, and
 # their own input adds only a few fF to the short net on the SRAM pin.
 # Hold repair keeps the setup margin (flow/eco_hold.tcl), and the endpoints that it leaves get delay cells of their own.
+# Pin swaps are left out, because repair_timing stops (ODB-0372) when it swaps a pin on a held net: in run 019 it
+# tried to swap the reset tree's input of a nand3 on a path into u_pilot_unit.weight_re_b.
 if {$eco_round == 1} {
     hold_sram_output_loads 1
-    repair_setup $eco_setup_margin -skip_buffering
+    repair_setup $eco_setup_margin -skip_buffering -skip_pin_swap
     hold_sram_output_loads 0
 } elseif {$eco_setup_slack < 0} {
     hold_sram_output_loads 1
     foreach inst [$block getInsts] {
         if {[string match eco_drive_* [$inst getName]]} { $inst setDoNotTouch 0 }
     }
-    repair_setup $eco_setup_margin -skip_buffering
+    repair_setup $eco_setup_margin -skip_buffering -skip_pin_swap
     hold_sram_output_loads 0
 } else {
     puts "eco: setup met at the start of round $eco_round, hold repair only"
