@@ -424,6 +424,188 @@ it.
 
 
 
+Review of the clock and capture rebuild
+---------------------------------------
+
+The targets of the rebuild with clock trees by structure, read registers at
+their SRAM pins and shared tie cells were reviewed before the work started,
+working five cases through the release 1.0 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Release 1.0 sits at 53.12% of a 4,752,567 um2 core. Shared tie cells
+       alone remove about 73,000 um2 and a smaller tree about 63,000 um2
+       more, so utilization falls near 50%, and the outline check failed
+       outside 53% plus or minus one point.
+     - serious
+     - The die stays frozen. ``make check-outline`` holds the die at
+       4,128.00 by 1,179.36 um and its aspect, and fails above 54%. Its bad
+       case (a die of half the width) fails on all three.
+     - check-outline and its bad case, run 019
+   * - J2
+     - Removing 21 of the 25 root buffers of the register clock puts its
+       flip-flops near 1.12 ns at slow against a core mean near 2.2 ns, so
+       the reset path to ``u_regs.s_axil_rdata[17]`` falls to about
+       -0.9 ns and 385 core inputs need hold delay.
+     - serious
+     - The register clock hangs below a copy of the core trunk's path, and
+       a few buffers at its root bring its mean to 0 to 0.45 ns after the
+       core clock's at slow and fast.
+     - tree report at the tree stage (run 018), integration report (run 019)
+   * - J3
+     - Gates drive up to 1,152 flip-flops (``u_fft_engine.u_line3``), which
+       needs three levels below the gate at a fanout of eight. Three levels
+       under every gate at 1.0's leaf fill of 5.1 would take about 2,200
+       leaf buffers alone.
+     - serious
+     - Each branch takes as many levels as its size needs, and the larger
+       ones hang a trunk level higher. Leaves are filled by count (7.35
+       sinks each in run 018). The cap is 2,400 buffers and 70,000 um2.
+     - tree report (run 018), integration report (run 019)
+   * - J4
+     - The tree stage checked only Liberty's limits (2.5 ns at a clock pin).
+       Run 015's tree read 0.540 ns of clock slew at slow on estimates and
+       failed sign-off at 244.71 ps at typical. Release 1.0 added 584 hold
+       buffers after the tree stage.
+     - serious
+     - The tree stage fails above 0.30 ns of clock-pin slew at slow on
+       placement estimates (1.0's tree fails it). The clock ECO stage stays
+       as a guard that must move nothing. Hold buffers are counted on the
+       finished block, at most 1,000.
+     - tree stage (run 018), clock ECO stage log and integration report
+       (run 019)
+   * - J5
+     - The flip-flops' 2.246 mW at idle was read as about 870 clocked
+       flip-flops against 459 ungated, so that some gates would stay open.
+     - minor
+     - The idle clock power is split by instance. In the idle run every one
+       of the 161 gates stays closed, and the flip-flops' power belongs to
+       the 458 ungated ones.
+     - ``scripts/clock_power.tcl`` on the idle run (run 018)
+
+
+Review of the first trees
+-------------------------
+
+A second review worked six cases through the first trees of the rebuild
+(commit f503a89, the seventh tree of run 018): the farthest and nearest
+flip-flop, a gated branch beside an ungated register, a gate enable from the
+sequencer to the farthest gate, the register interface, an SRAM read capture
+and shift mode at the fast corner. It routed and extracted that tree's
+database with the flow's own scripts (before the ECO rounds) and probed it.
+Findings without a fault (gated and ungated neighbours, paths across the
+register interface, the read captures, shift mode, fanout, tie cells, port
+windows and repeatability) are left out of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Routed, the core clock's skew at the slow corner is 0.574 ns (0.546
+       midway between early and late) against 0.45 ns, while the latest
+       arrival, 2.438 ns, meets 2.5 ns. The H-tree is even: a flip-flop
+       94 um from ``clk`` and one 3,370 um away differ by 0.11 ns. The spread
+       comes from the branches: 54 of 122 tap loads hang more than 300 um
+       from their tap, up to 866 um (the 64 ``u_cir_unit`` word gates), and
+       leaves of eight scattered loads span several hundred um.
+     - serious
+     - Leaves take at most 250 um of loads and branches 800 um where their
+       parent has room. The crowded taps are not yet relieved.
+     - runs 019 and 020; open
+   * - K2
+     - The tree stage checks slew only at flip-flops, and its 0.30 ns limit
+       rests on run 015's ratio of estimate to sign-off (0.45). This tree's
+       ratio is 0.59, so a pin at 0.30 ns on estimates would read about
+       175 ps at the typical corner.
+     - minor
+     - Open. The limit is to be derived again from run 019's finished block.
+     - open
+   * - K4
+     - The gates' clocks arrive 0.74 ns before the flip-flops', and the
+       clock-gating check pays all of it. The worst enable slack is still
+       +0.323 ns routed. The enables pass through up to seven buffers and
+       three gates from ``u_sequencer.stall_reg``, not wire only.
+     - minor
+     - The integration report keeps the worst enable slack.
+     - run 019
+   * - K5
+     - The register clock's mean, by sign-off's measure, is 0.025 ns before
+       the core clock's at the slow corner routed (-0.006 ns at the tree
+       stage), outside the window of 0 to 0.45 ns. The balance stopped at the
+       first buffer that put it after the core clock by the flow's own late
+       arrivals, SRAM clock pins included.
+     - serious
+     - The balance uses sign-off's mean and aims at least 0.10 ns after the
+       core clock at both corners. The tree report fails outside the window
+       (commit 945afbf's tree fails it).
+     - run 020
+   * - K8
+     - The SRAM clock pins hang in the ungated regions at 12 cells, after
+       the registers that write them (11 cells), and the SRAMs' 0.377 ns of
+       hold at the fast corner took 347 hold buffers at their data inputs.
+     - serious
+     - Each SRAM clock pin hangs under one region buffer, three cells higher
+       than a flip-flop.
+     - run 020
+   * - K10
+     - 1,144 hold cells before detailed routing against at most 1,000 on the
+       finished block. 5,074 of 11,491 scan hops cross from one clock branch
+       to another, and 635 of the 637 hold cells at scan data inputs sit on
+       them.
+     - serious
+     - The tree stage reorders each chain by leaf clock net (about 1,800
+       crossings).
+     - runs 019 and 020
+   * - K11
+     - A dry run of the clock ECO stage on the routed block would move 19
+       flip-flop clock pins, which read up to 0.175 ns at the slow corner
+       under scattered ``u_cir_unit`` leaves (114 ps at typical).
+     - serious
+     - Leaves spread by span as in K1.
+     - runs 019 and 020
+   * - K12
+     - Routed, the idle clock power is 3.84 mW against 4.0 mW, where the
+       plan quoted 3.67 mW on placement estimates.
+     - minor
+     - The finished block's figure is the one quoted.
+     - run 019
+   * - K13
+     - Legalization moves every tree cell, up to 40 um, most of all the
+       gates, which are placed over their drivers.
+     - minor
+     - Open.
+     - open
+   * - K15
+     - One clock net (``clkregion_5_3_4_0_net``) has an antenna violation
+       after detailed routing, left to the ECO round's diodes, which add
+       load to a clock net.
+     - minor
+     - Open. The finished block is to be checked for diodes on clock nets.
+     - open
+   * - K17
+     - No check holds the rebuild's targets on the finished block. The tree
+       stage printed the skew, latest arrival and register clock offset
+       without failing.
+     - minor
+     - The tree stage fails on the register clock offset. A check of the
+       other targets on the finished block is open.
+     - open
+
+
 Surviving mutants
 -----------------
 

@@ -852,7 +852,7 @@ medium gated branch    gate, driver, two levels (hangs on the tap)
 large gated branch     gate, driver, three levels (hangs on the row pair)
 (over 512 loads)
 ungated flip-flops     region buffer, two ``sg13g2_buf_1``, driver, leaf
-and SRAM clock pins
+SRAM clock pins        region buffer
 =====================  ======================================================
 
 A branch whose loads span more than 700 um (width plus height) takes one
@@ -862,15 +862,20 @@ gate cell (``sg13g2_slgcp_1``) has a weak output and would otherwise set a
 different delay for every branch. The two ``sg13g2_buf_1`` of the ungated
 flip-flops each drive one buffer, as a gate does, and stand in for its delay.
 A gated flip-flop therefore has 11 cells between ``clk`` and its clock pin,
-and an ungated one 12. No delay buffer or dummy load is placed above the
-gates.
+and an ungated one 12. An SRAM clock pin has 8, so that the SRAM's clock
+leads the registers that write it by enough for its 0.377 ns of hold at the
+fast corner, and its read data leave earlier. No delay buffer or dummy load
+is placed above the gates, and the tap of a region with no sinks is left
+out.
 
 Each gated branch is split by location into groups of nearly equal count,
 halving along the longer side, so that its leaves are nearly full. The
 cluster size then follows the flip-flop density rather than a fixed
-diameter. A leaf whose loads span more than 120 um takes ``sg13g2_buf_8`` in
-place of ``sg13g2_buf_4``, and a higher level over 400 um ``sg13g2_buf_16``
-in place of ``sg13g2_buf_8``. The buffer count follows from the leaf fill.
+diameter. Where a parent has room for more leaves, sparse loads are spread
+so that no leaf takes more than 250 um of them (width plus height). A leaf
+whose loads span more than 120 um takes ``sg13g2_buf_8`` in place of
+``sg13g2_buf_4``, and a higher level over 400 um ``sg13g2_buf_16`` in place
+of ``sg13g2_buf_8``. The buffer count follows from the leaf fill.
 With 11,668 clock sinks at 7.35 a leaf, the trees take about 1,590 leaves,
 about 220 buffers in the levels above them, 158 drivers and about 160
 trunk, tap and region buffers, close to the 2,063 that run 018's seventh
@@ -884,7 +889,10 @@ lengths, folded in front of the port. A buffer chain alone gains less than
 half of its slow-corner delay at the fast corner, while the core trunk's
 wires keep theirs, so only a copy of the trunk tracks the core clock at both
 corners. A few ``sg13g2_buf_8`` at the root then bring the register clock's
-mean arrival to, or just after, the core clock's at both corners.
+mean arrival, as sign-off measures it (midway between early and late, over
+flip-flops and latches), at least 0.10 ns after the core clock's at both
+corners, inside the window of 0 to 0.45 ns. The tree stage fails outside
+that window.
 
 *Slew.* The tree stage fails if a flip-flop's clock pin reads more than
 0.30 ns of slew at the slow corner on placement estimates. Run 015's tree

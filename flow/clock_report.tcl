@@ -86,8 +86,8 @@ proc report_clock_tree {label slew_limit} {
             sta::worst_slack_scene [sta::find_scene $scene] $side
         }
     }
-    set failed 0
-    set core_means {}
+    set failures {}
+    set register_clock_window 0.45
     foreach {port clock} {clk core_clk s_axil_aclk axil_clk} {
         lassign [tree_walk $port] cells sinks
         set buffers 0
@@ -141,7 +141,6 @@ proc report_clock_tree {label slew_limit} {
                 }
             }
             lappend lines "$label $port flip-flops at $scene: [tree_stats $arrivals]"
-            dict set core_means $clock $scene [tree_mean $arrivals]
             set gate_arrivals {}
             set macro_arrivals {}
             foreach other $others {
@@ -179,12 +178,16 @@ proc report_clock_tree {label slew_limit} {
         lappend lines [format "%s %s worst flip-flop clock-pin slew %.3f ns on %s (limit %.3f ns)" \
             $label $port $worst_slew $worst_pin $slew_limit]
         if {$worst_slew > $slew_limit} {
-            set failed 1
+            lappend failures "a flip-flop clock pin of $port is over the slew limit of $slew_limit ns"
         }
     }
     foreach scene {slow fast} {
-        lappend lines [format "%s register clock mean minus core clock mean at %s: %+.3f ns" $label $scene \
-            [expr {[dict get $core_means axil_clk $scene] - [dict get $core_means core_clk $scene]}]]
+        set offset [expr {[mean_clock_arrival axil_clk $scene] - [mean_clock_arrival core_clk $scene]}]
+        lappend lines [format "%s register clock mean minus core clock mean at %s: %+.3f ns (window 0 to %.2f ns)" \
+            $label $scene $offset $register_clock_window]
+        if {$offset < 0.0 || $offset > $register_clock_window} {
+            lappend failures [format "the register clock's mean is %+.3f ns from the core clock's at %s" $offset $scene]
+        }
     }
     set out [open $reports/$label.clock.txt w]
     foreach line $lines {
@@ -192,7 +195,7 @@ proc report_clock_tree {label slew_limit} {
         puts $out $line
     }
     close $out
-    if {$failed} {
-        error "$label: a flip-flop clock pin is over the tree stage's slew limit of $slew_limit ns"
+    if {[llength $failures]} {
+        error "$label: [join $failures {; }]"
     }
 }

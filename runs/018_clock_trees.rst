@@ -238,6 +238,16 @@ hold buffer: the shift paths, which the flow repairs in functional mode with
 ``scan_en`` free. The chains are stitched by location before the tree, so
 consecutive flip-flops often hang on different branches.
 
+Scan order
+----------
+
+A scratch run of the tree stage on the same placement, with each chain's
+core part reordered by leaf clock net after the tree (``flow/scan_order.tcl``,
+committed in 945afbf), gave 1,813 leaf groups in the eight chains and
+removed 23 repair buffers that the new order left without a load. Hold repair
+then found 487 endpoints and inserted 260 hold buffers, against 1,003 and
+1,080, and setup was met after repair (WNS 0.000 ns).
+
 Not run or open
 ---------------
 
@@ -250,5 +260,4 @@ Not run or open
 * The tie-cell and read-register changes were each tried on three
   placements of the release 1.0 flow, not together with the new tree before
   commit 2e0a1b3.
-* Hold repair at the tree stage did not fall: the shift paths need a chain
-  order that follows the clock tree, which was not tried.
+* The scan order was tried once, on the tree stage only, before run 019.

@@ -9,34 +9,17 @@ source flow/$design/clock_core.tcl
 # Its tree copies the core trunk's path, and a chain of clock buffers at its root then adds what the core
 # clock's branches take beyond it, until its registers' mean arrival is at or just after the core clock's.
 source flow/clock_report.tcl
-
-proc register_clock_mean {clock scene} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set found [tree_arrivals $pin $scene max]
-        if {[dict exists $found $clock]} {
-            lappend arrivals [dict get $found $clock]
-        }
-    }
-    if {![llength $arrivals]} {
-        error "no register clock pin of $clock has an arrival"
-    }
-    return [tree_mean $arrivals]
-}
-
 proc register_clock_gaps {late_clock early_clock} {
     estimate_parasitics -placement
     set gaps {}
     foreach scene {slow fast} {
-        foreach side {max min} {
-            sta::worst_slack_scene [sta::find_scene $scene] $side
-        }
-        lappend gaps [expr {[register_clock_mean $late_clock $scene] - [register_clock_mean $early_clock $scene]}]
+        lappend gaps [expr {[mean_clock_arrival $late_clock $scene] - [mean_clock_arrival $early_clock $scene]}]
     }
     return $gaps
 }
 
 proc balance_clock_root {late_clock early_clock port buffer_cell max_buffers} {
+    global register_clock_lag
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
     set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -49,7 +32,7 @@ proc balance_clock_root {late_clock early_clock port buffer_cell max_buffers} {
         lassign [register_clock_gaps $late_clock $early_clock] slow_gap fast_gap
         puts [format "clock balance: %d buffers, %s leads %s by %.3f ns at slow and %.3f ns at fast" \
             $count $late_clock $early_clock $slow_gap $fast_gap]
-        if {$slow_gap <= 0.0 && $fast_gap <= 0.0} break
+        if {$slow_gap <= -$register_clock_lag && $fast_gap <= -$register_clock_lag} break
         set net [$bterm getNet]
         set loads {}
         foreach iterm [$net getITerms] {
@@ -66,6 +49,10 @@ proc balance_clock_root {late_clock early_clock port buffer_cell max_buffers} {
         }
     }
 }
+# Aim the register clock's mean at least 0.10 ns after the core clock's at both corners, by sign-off's measure of
+# the mean. A balance that stopped at the first buffer putting it after the core clock by the flow's own late
+# arrivals read -0.025 ns at the slow corner on commit 2e0a1b3's routed tree, outside the window of 0 to 0.45 ns.
+set register_clock_lag 0.10
 set ::clock_tree_built 1
 read_constraints
 set_parasitics

@@ -17,6 +17,11 @@ set tree_cells [dict create \
     wide_branch sg13g2_buf_16 wide_driver sg13g2_buf_16 wide_leaf sg13g2_buf_8]
 set wide_span [dict create leaf 120.0 branch 400.0 driver 400.0]
 
+# A leaf takes at most 250 um of loads where its parent has room for more leaves. Commit 2e0a1b3's tree, routed,
+# read up to 0.175 ns of clock-pin slew at the slow corner under leaves of eight scattered loads, and spreading
+# the branch levels as well (800 um) made the routed tree later by 0.12 ns (run 020).
+set leaf_span 250.0
+
 # A gated branch whose loads span over 700 um gets one more level, which cuts its long nets, and hangs one
 # trunk level higher. Run 018's first trees read such branches 0.2 to 0.6 ns late on placement estimates.
 set wide_branch_span 700.0
@@ -102,7 +107,7 @@ proc drive {net iterms} {
 # Build a balanced subtree of levels buffer levels under a net, top down, and return the buffer count
 set built 0
 proc build_below {net loads levels role prefix} {
-    global fanout_limit built wide_branch_span
+    global fanout_limit built leaf_span
     if {$levels == 0} {
         drive $net [lmap load $loads {lindex $load 0}]
         return
@@ -111,6 +116,12 @@ proc build_below {net loads levels role prefix} {
     set count [expr {([llength $loads] + $capacity - 1) / $capacity}]
     if {$count > $fanout_limit} {
         error "clock tree: [llength $loads] loads need more than $levels levels below [$net getName]"
+    }
+
+    # Spread sparse leaves over more buffers where the net has room for them
+    if {$levels == 1} {
+        set spread [expr {min($fanout_limit, [llength $loads], int(ceil([span_of $loads] / $leaf_span)))}]
+        set count [expr {max($count, $spread)}]
     }
     set index 0
     foreach group [split_groups $loads $count] {
@@ -235,9 +246,14 @@ proc region_of {x y} {
     return [list $column $row]
 }
 set regions [dict create]
+# Hang each SRAM clock pin three cells higher than a flip-flop, under one region buffer
+# An SRAM clocked with its region's flip-flops arrived after the registers that write it, and its 0.377 ns of
+# hold at the fast corner took 347 hold buffers at its data inputs in commit 2e0a1b3's routed tree.
 foreach sink $sinks {
-    [lindex $sink 0] disconnect
-    dict lappend regions [region_of [lindex $sink 1] [lindex $sink 2]] [list -1 $sink]
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    set height [expr {[[[$iterm getInst] getMaster] isBlock] ? 3 : -1}]
+    dict lappend regions [region_of [lindex $sink 1] [lindex $sink 2]] [list $height $sink]
 }
 set column_items {}
 set tap_items {}
@@ -348,8 +364,13 @@ foreach entry $column_items {
 puts "clock tree: [llength $column_items] branches on column nodes"
 
 # Build the taps and the column nodes
+# A node with nothing below it is left out, so that no tap of an empty region is a dummy load.
 proc trunk_node {role name x y loads} {
     global built fanout_limit
+    set loads [lsearch -all -inline -not -exact $loads ""]
+    if {![llength $loads]} {
+        return ""
+    }
     if {[llength $loads] > $fanout_limit} {
         error "clock tree: trunk node $name has [llength $loads] loads"
     }
@@ -449,17 +470,8 @@ for {set height 0} {1} {incr height} {
 # The copy has the same buffers over the same wire lengths, folded up and down in front of the register port,
 # so that the two clocks' arrivals track from the slow to the fast corner. A chain of buffers alone gains
 # less than half of its slow-corner delay at the fast corner, where the trunk's wires keep theirs.
-proc inst_xy {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set trunk_path {clkport clktrunk_2_0 clktrunk_1_0 clktrunk_0_0 clkcolumn_0_1_0 clkcolumn_0_0_0 clktap_0_0}
-set lengths {}
-foreach from [lrange $trunk_path 0 end-1] to [lrange $trunk_path 1 end] {
-    lassign [inst_xy $from] from_x from_y
-    lassign [inst_xy $to] to_x to_y
-    lappend lengths [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-}
+set lengths [list [expr {abs($port_x - ([$core xMin] + $core_width / 2)) + abs($port_y - $centre_y)}] \
+    [expr {$core_width / 4}] [expr {$core_width / 8}] [expr {$core_width / 16}] $row_height [expr {$row_height / 2}]]
 set fold_left [expr {[$core xMin] + 20 * $dbu}]
 set fold_right [expr {[$core xMin] + 800 * $dbu}]
 set fold_bottom [expr {$band_bottom + 20 * $dbu}]
