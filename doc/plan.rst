@@ -907,7 +907,8 @@ of the 161 gates stays closed, so no gated branch draws power. The clock
 network then costs 3.67 mW at the typical corner on placement estimates, of
 which the core tree above the gates takes 3.17 mW in 213 cells, the gates'
 clock pins 0.28 mW and the register clock's tree 0.22 mW. The flip-flops'
-2.24 mW (Sequential) belongs to the 458 ungated ones.
+2.24 mW (Sequential) belongs to the 458 ungated ones. On run 019's finished
+block, with its extraction, the clock network costs 3.868 mW at idle.
 
 Resets
 ~~~~~~

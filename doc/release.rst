@@ -67,7 +67,7 @@ constant nets                      13,067 tie cells, each on one load; no gate c
 Open
 ----
 
-``signoff/pending`` holds one row, ``release-mutants``, whose reason begins
+At release 1.0, ``signoff/pending`` held one row, ``release-mutants``, whose reason begins
 with "tool:". Its key is the project's own, so sign-off lists the row and does
 not judge it: the whole run at commit 4fb1643 read SIGNOFF PASS with it.
 
@@ -145,6 +145,29 @@ These are not checked in this release:
   017, every committed view byte for byte and SIGNOFF PASS with 30 checks in
   2 h 39 min at eight threads. Run 013, at an older commit on another
   machine than run 011, had differed from detailed routing on.
+
+
+Toward release 1.1
+------------------
+
+Release 1.1 is to recover clock power and margin with the RTL, constraints,
+limits and testbench of 1.0. It is not released, and 1.0 stays the release.
+The head of the history builds the clock trees by structure, fixes every SRAM
+read register beside its data pin, shares tie cells, reorders the scan chains
+by leaf clock net and holds the frozen die with utilization at most 54%.
+
+Run 019, a fresh clone built at commit 945afbf and finished at commit
+b9d7d90, met the idle clock power (3.868 mW against 4.0 mW, 8.009 mW in 1.0),
+the tie cells (1,882), the read registers (at most 31.7 um from their pins),
+the hold cells (675 named by the repair) and utilization (49.43%). Sign-off
+failed on ``electrical``, because three antenna diodes of the first ECO round
+sit on a clock net that drives eight buffers, and on ``rebuilt``, because the
+committed views stay 1.0's. The core clock's skew and latest arrival (0.661
+and 2.536 ns routed) missed 0.45 and 2.5 ns, and the clock ECO stage moved 22
+pins. Run 020 put the register clock inside its window and hung the SRAM
+clocks higher at commit 52ffe55, tried on the routed block only. The open
+items stand in ``signoff/pending`` as ``core-clock-skew``,
+``clock-eco-moves`` and ``clock-net-diodes``.
 
 
 Known weaknesses of the specification

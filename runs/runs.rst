@@ -174,3 +174,30 @@ the whole sign-off run of run 017.
      - 0
      - 0
      - run 015's build with the clock ECO stage; 53.12%, routed
+   * - `018 <018_clock_trees.rst>`_
+     - 2e0a1b3
+     - tree stage (seven tree trials on 1.0's placement, then the new placement)
+     - 0.00
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 2,068 core tree buffers, 50,302 um2, after the tree stage's repair
+   * - `019 <019_new_trees_build.rst>`_
+     - 945afbf, then b9d7d90 from the ECO rounds
+     - whole sign-off: FAIL on ``electrical`` and ``rebuilt``
+     - 0.00
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - 49.43% of a 4,128.00 x 1,179.36 um die, routed
+   * - `020 <020_tree_fixes.rst>`_
+     - 52ffe55
+     - routing (two tree variants, four threads, scratch)
+     - -0.01
+     - -0.01
+     - \-
+     - 0
+     - \-
+     - 2,076 core tree buffers, 50,631 um2
