@@ -159,15 +159,16 @@ by leaf clock net and holds the frozen die with utilization at most 54%.
 Run 019, a fresh clone built at commit 945afbf and finished at commit
 b9d7d90, met the idle clock power (3.868 mW against 4.0 mW, 8.009 mW in 1.0),
 the tie cells (1,882), the read registers (at most 31.7 um from their pins),
-the hold cells (675 named by the repair) and utilization (49.43%). Sign-off
+the hold buffers (675) and utilization (49.43%). Sign-off
 failed on ``electrical``, because three antenna diodes of the first ECO round
 sit on a clock net that drives eight buffers, and on ``rebuilt``, because the
-committed views stay 1.0's. The core clock's skew and latest arrival (0.661
-and 2.536 ns routed) missed 0.45 and 2.5 ns, and the clock ECO stage moved 22
+committed views stay 1.0's. The core clock's latest arrival met 2.5 ns
+(2.400 ns), its skew missed 0.45 ns (0.614 ns), the register clock led the
+core clock by 0.044 ns at the slow corner, and the clock ECO stage moved 22
 pins. Run 020 put the register clock inside its window and hung the SRAM
 clocks higher at commit 52ffe55, tried on the routed block only. The open
 items stand in ``signoff/pending`` as ``core-clock-skew``,
-``clock-eco-moves`` and ``clock-net-diodes``.
+``clock-eco-moves``, ``clock-net-diodes`` and ``register-clock-offset``.
 
 
 Known weaknesses of the specification

@@ -8,7 +8,7 @@ tie cells and the scan chains reordered by leaf clock net at the tree stage.
 Its first ECO round stopped, and the same clone then went on at commit
 b9d7d90, whose only flow change is in the ECO rounds, from the routed block
 to the sign-off command and the project's own checks. Synthesis to the
-stopped round took 33 minutes, and the rest 1 hour 26 minutes.
+stopped round took 33 minutes, and the rest 1 hour 30 minutes.
 
 Cause and fix
 -------------
@@ -70,8 +70,8 @@ Figures
    * - tie cells
      - 13,067
      - 1,882
-   * - hold cells named by the repair (``hold*``)
-     - \-
+   * - hold buffers (integration report)
+     - 1,675
      - 675
    * - read registers from their data pins
      - up to 1,004 um
@@ -86,27 +86,45 @@ Figures
      - 3,162, 123,272 um2
      - 2,068, 50,302 um2
 
-On the routed block before the ECO rounds, with the flow's extraction, the
-tree report read the core flip-flops at mean 2.230, min 1.876, max 2.536 ns
-and skew 0.661 ns at the slow corner (late arrivals), and 0.279 ns of skew at
-the fast corner. The register clock's mean read -0.056 ns at slow and
-+0.010 ns at fast against the core clock's. The integration report of the
-finished block is quoted in the section below.
+The integration report of the finished block (sinks midway between early
+and late arrival, as the port budgets count them) reads::
+
+    core_clk     flip-flops   slow  11384  1.786  2.122  2.400  0.614
+    core_clk     flip-flops   fast  11384  0.777  0.919  1.041  0.264
+    core_clk     SRAM clocks  slow      7  1.845  1.977  2.283  0.438
+    axil_clk     flip-flops   slow    118  1.999  2.078  2.203  0.205
+    axil_clk     flip-flops   fast    118  0.899  0.936  0.986  0.087
+    Hold buffers (instances named hold*): 675, 11033 um2 (671 sg13g2_dlygate4sd3_1, 2 sg13g2_buf_8, 2 sg13g2_buf_4)
+    Tie cells: 1882 (1658 sg13g2_tiehi, 224 sg13g2_tielo)
+    SRAM read (A_CLK to A_DOUT to register): slack 0.953 ns (setup, captured by core_clk)
+
+The latest core flip-flop (2.400 ns) meets 2.5 ns, and the skew (0.614 ns)
+misses 0.45 ns. The latest is ``u_cir_unit.g_word[2].word[5]``, behind a word
+gate, and the earliest ``u_fft_engine.u_line2.high_half``, a compact branch.
+The register clock's mean is 0.044 ns before the core clock's at the slow
+corner and 0.017 ns after it at the fast corner, so the window of 0 to
+0.45 ns is missed at slow. The worst hold slack, +0.039 ns, is at the pilot
+store's ``A_DIN[62]``.
 
 Own checks
 ----------
 
-``make check-outline`` passed (49.43%, the frozen die at 3.500:1) and its bad
-case failed with all five messages. ``make check-power`` passed. The other
-checks of ``make signoff`` are listed below as run.
+``make signoff`` ran every own check after the sign-off command. These
+passed, each bad case failing as it must: ``check-outline`` (49.43%, the
+frozen die at 3.500:1), ``check-power``, ``check-lef``, ``check-views``,
+``scan-shift`` (every chain shifts, 7 x 1,438 and 1 x 1,433 flip-flops after
+the reordering), ``reset-xcheck`` and the reset-domain check.
+``integration-report`` failed: its table of tree roles had no entry for the
+new trees' buffer names. Commit 1d20f97 adds them, and the report quoted
+above is that script run on this build's finished database and extraction.
 
 Not run or open
 ---------------
 
 * The release mutant bar (``signoff run --release``) was not run on this
   build.
-* The core clock's skew (0.661 ns routed) and latest arrival (2.536 ns
-  routed) miss 0.45 and 2.5 ns, and the register clock leads the core clock
-  at the slow corner. Run 020 tries the fixes at the tree stage.
+* The core clock's skew (0.614 ns) misses 0.45 ns, and the register clock
+  leads the core clock at the slow corner. Run 020 tries the fixes at the
+  tree stage.
 * The antenna diodes on a clock net of eight loads break the fanout limit.
   No fix was tried.

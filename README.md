@@ -6,7 +6,7 @@ portofino-demod is the OFDM demodulator of an automotive digital radio SoC. It t
 
 The picture and the figures below are run 017's (runs/017_clock_eco.rst), the build of release 1.0. The flow at the head of the history has moved on toward release 1.1 (section "Toward release 1.1"), and its last finished build, run 019, is not signed off. Its stages up to routing are run 014's, built by `make` from a fresh clone of commit 60bbbe4 into an empty build folder; the flow files that those stages read were unchanged up to release 1.0, and `make handoff` in the same clone then built the two ECO rounds and the useful-skew stage of commit 251d87d (run 015, runs/015_eco_hold_repair.rst) and, at commit 9f03b73, the clock ECO stage, the finished block and the views. The committed views are that build's (commit 6605419). Run 016, a second fresh clone built on the same machine into its own empty build folder and finished at commit 956381b, gave the same final netlist, DEF, SPEF, GDS and views as run 017 once their date fields are left out.
 
-Release 1.0's build is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 7` on run 017 at commit 4fb1643 read SIGNOFF PASS (30 checks passed, `record` against runs/signoff.csv included; lock, frozen, levels and faults not applicable), as the run with `--record` at commit 956381b had. At release 1.0, `signoff/pending` held one row, the release's mutant bar below, under a key of the project's own, which sign-off lists and does not judge. The head of the history adds three rows for the 1.1 targets that run 019 missed (section "Toward release 1.1"). Run 015's whole run had failed only `clocks`: one clock net of the tree stage, driven about 1,000 um by a long-wire buffer of `repair_clock_nets`, gave two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and four carrier-output registers behind it arrived up to 0.589 ns after the port registers' mean (0.5 ns allowed). The clock ECO stage (`flow/eco_clock.tcl`) moves such register clock pins to another net of the same tree branch, without adding a cell; the tree stage itself still adds that long-wire buffer. The project's own checks passed on run 017's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case.
+Release 1.0's build is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 7` on run 017 at commit 4fb1643 read SIGNOFF PASS (30 checks passed, `record` against runs/signoff.csv included; lock, frozen, levels and faults not applicable), as the run with `--record` at commit 956381b had. At release 1.0, `signoff/pending` held one row, the release's mutant bar below, under a key of the project's own, which sign-off lists and does not judge. The head of the history adds four rows for the 1.1 targets that run 019 missed (section "Toward release 1.1"). Run 015's whole run had failed only `clocks`: one clock net of the tree stage, driven about 1,000 um by a long-wire buffer of `repair_clock_nets`, gave two clock pins 244.71 ps of slew at the typical corner (150 ps allowed), and four carrier-output registers behind it arrived up to 0.589 ns after the port registers' mean (0.5 ns allowed). The clock ECO stage (`flow/eco_clock.tcl`) moves such register clock pins to another net of the same tree branch, without adding a cell; the tree stage itself still adds that long-wire buffer. The project's own checks passed on run 017's database: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, and the LEF and timing models against the block, each with its bad case.
 
 **Release 1.0** is commit a2a74ec. It goes out from this build with one open item, the mutant bar of a release, so it is not signed off at the release bars. A release judges the mutants with the main bench alone, which catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable during writes and carrier-buffer reads, which no port shows, and the fifth is equivalent. Sign-off's proofs that would replace them are killed at 20 s of CPU, with `patience = 10` as with none, so the item is a tool row in `signoff/pending`. `signoff run --release` on run 017 read SIGNOFF FAIL on that check alone at commits 956381b, 2640b50 and 4fb1643 (29 checks passed each time). The mutant check alone with the main bench, tried again at commit d9fc754, read the same 25 of 30 and the same survivors (run 017 record, section "Retry of the tool row"). The gating probes' extra bench stands in for the bar: with it, the whole run catches 29 of 30 (see doc/release.rst, section "Open").
 
@@ -38,15 +38,15 @@ Release 1.0's build is **signed off**: the whole `signoff run signoff/portofino_
 
 Release 1.0 stays the release, and it builds from commit a2a74ec. The head of the history rebuilds the block from the floorplan on with the RTL, constraints, limits and testbench of 1.0: clock trees that the flow builds by structure (an H-tree to 32 taps, gated branches balanced by count, no delay buffers or dummy loads, the register clock under a copy of the trunk's path), every SRAM read register fixed beside its data pin, tie cells shared by up to eight loads, scan chains reordered by leaf clock net, and an outline check that holds the frozen die and fails above 54%. The plan is in doc/plan.rst (section "Clock trees"), the trials in runs/018_clock_trees.rst and runs/020_tree_fixes.rst, and the finished build in runs/019_new_trees_build.rst.
 
-Run 019, a fresh clone of commit 945afbf finished at commit b9d7d90, read **SIGNOFF FAIL** on two checks: `electrical`, because the first ECO round put three antenna diodes on a clock net that already drives eight buffers (11 loads against 8), and `rebuilt`, because the committed views stay release 1.0's. Its 27 other checks passed, and so did the project's own checks that it ran. Commit 52ffe55 then fixed the register clock's offset and hung the SRAM clocks higher (run 020, tree stage and routing only). No 1.1 build is signed off, and the targets below that are missed stay open in `signoff/pending`.
+Run 019, a fresh clone of commit 945afbf finished at commit b9d7d90, read **SIGNOFF FAIL** on two checks: `electrical`, because the first ECO round put three antenna diodes on a clock net that already drives eight buffers (11 loads against 8), and `rebuilt`, because the committed views stay release 1.0's. Its 27 other checks passed, and so did the project's own checks, the integration report once its table of tree roles knew the new buffer names (commit 1d20f97). Commit 52ffe55 then fixed the register clock's offset and hung the SRAM clocks higher (run 020, tree stage and routing only). No 1.1 build is signed off, and the targets below that are missed stay open in `signoff/pending`.
 
 | target (1.1) | release 1.0 (run 017, a2a74ec) | head of the history | run and commit |
 |---|---|---|---|
 | idle clock network power at most 4.0 mW | 8.009 mW | 3.868 mW (idle 6.14, quarter rate 23.52, full load 75.03 mW) | 019, b9d7d90 |
-| core clock latest 2.5 ns, skew 0.45 ns at slow | 3.138 ns, 0.782 ns | 2.549 ns and 0.678 ns routed, before the ECO rounds (missed) | 020, 52ffe55 |
+| core clock latest 2.5 ns, skew 0.45 ns at slow | 3.138 ns, 0.782 ns | latest 2.400 ns (met), skew 0.614 ns (missed), integration report; fast 1.041 ns, 0.264 ns | 019, b9d7d90 |
 | core tree at most 2,400 buffers, 70,000 um2, no dummy load, 12 cells | 3,162, 123,272 um2, 794 dummy loads, up to 26 buffers | 2,076 buffers, 50,631 um2, none, 11 cells (gated) or 12 (ungated) | 020, 52ffe55 |
-| register clock 0 to 0.45 ns after the core clock at slow and fast | +0.42, +0.23 ns | +0.104, +0.078 ns routed | 020, 52ffe55 |
-| hold buffers at most 1,000 | 1,675 | 675 named by the hold repair on the finished block | 019, b9d7d90 |
+| register clock 0 to 0.45 ns after the core clock at slow and fast | +0.42, +0.23 ns | -0.044, +0.017 ns (missed at slow); +0.104, +0.078 ns routed with commit 52ffe55's balance (run 020) | 019, b9d7d90 |
+| hold buffers at most 1,000 | 1,675 | 675 | 019, b9d7d90 |
 | tie cells at most 3,000 | 13,067 | 1,882 | 019, b9d7d90 |
 | read registers within 100 um of their data pins | up to 1,004 um | 26.9 to 31.7 um | 019, b9d7d90 |
 | clock ECO stage moves no clock pin | 7 moved | 22 moved (missed) | 019, b9d7d90 |
