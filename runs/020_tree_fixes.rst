@@ -87,6 +87,43 @@ against 260), although the SRAMs now lead their write registers. The causes
 were not traced. The register clock's later arrival puts hold on the core
 to register paths, which is a likely part.
 
+Wide branches
+-------------
+
+Two more variants of commit 52ffe55's tree changed only the span above
+which a gated branch takes a level more and hangs a trunk level higher
+(700 um in the committed flow), in scratch copies of the flow that were not
+committed. The crowding of the taps fell, but the routed skew stayed over
+0.6 ns, so the committed value was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - span
+     - branches on a neighbouring tap
+     - core tree buffers / um2
+     - hold buffers at the tree stage
+     - routed mean / min / max / skew
+     - routed WNS before the ECO rounds
+   * - 700 um (variant 2)
+     - 59
+     - 2,076 / 50,631
+     - 425
+     - 2.241 / 1.871 / 2.549 / 0.678
+     - -0.012 ns
+   * - 1,600 um
+     - 5
+     - 1,991 / 46,623
+     - 226
+     - 2.216 / 1.872 / 2.505 / 0.633
+     - -0.183 ns
+   * - none
+     - 8
+     - 1,986 / 46,396
+     - 346
+     - 2.226 / 1.855 / 2.538 / 0.683
+     - -0.136 ns
+
 Not run or open
 ---------------
 
