@@ -47,7 +47,7 @@ floorplan_inputs := $(COMMON) flow/floorplan.tcl $(BLOCK)/floorplan.tcl $(BUILD)
 pdn_inputs := $(COMMON) flow/pdn.tcl $(BUILD)/2_floorplan.odb
 global_inputs := $(COMMON) $(SDC) flow/place.tcl flow/scan.tcl flow/ties.tcl $(BUILD)/3_pdn.odb
 place_inputs := $(COMMON) $(SDC) flow/place_detail.tcl flow/ties.tcl $(BUILD)/4_1_global.odb
-cts_inputs := $(COMMON) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/scan_order.tcl $(BLOCK)/clock.tcl $(BLOCK)/clock_core.tcl $(BUILD)/4_place.odb
+cts_inputs := $(COMMON) $(SDC) flow/cts.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/scan_order.tcl $(BLOCK)/clock.tcl $(BLOCK)/clock_core.tcl $(BUILD)/4_place.odb
 route_inputs := $(COMMON) $(SDC) flow/route.tcl $(BUILD)/5_cts.odb
 finish_inputs := $(COMMON) $(SDC) flow/finish.tcl flow/stream.py $(BUILD)/6_4_clock.odb
 eco_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_fanout.tcl $(BLOCK)/eco.tcl $(BUILD)/6_route.odb
@@ -57,7 +57,7 @@ clocks_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_clock.tcl flow/eco_e
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE
 	@mkdir -p $(@D) $(REPORTS)
-	@{ echo "$(TOOLS) $(RTL_FILES)"; sha256sum $(sort $($*_inputs)); } | sha256sum > $@.new
+	@{ echo "$(TOOLS) $(RTL_FILES)$(if $(and $(CLOCK_TREE_TRIAL),$(filter cts,$*)), clock tree trial: $(CLOCK_TREE_TRIAL))"; sha256sum $(sort $($*_inputs)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD)/hash/floorplan: $(BUILD)/1_synth.v

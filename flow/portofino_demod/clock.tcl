@@ -3,6 +3,23 @@
 # Build both clock trees by structure
 source flow/$design/clock_core.tcl
 
+# Trial slew_sizing or arrival_balance (runs/023_tree_trials.rst): buffer sizes below the trunk on placement estimates
+if {"slew_sizing" in $tree_trial || "arrival_balance" in $tree_trial} {
+    source flow/clock_balance.tcl
+    set ::clock_tree_built 1
+    read_constraints
+    set_parasitics
+    set trunk_cells {clkport clktrunk_* clkcolumn_* clktap_* clkxtap_*}
+    if {"arrival_balance" in $tree_trial} {
+        balance_clock_by_size clk core_clk 8 0.10 0.13 $trunk_cells {clktap_* clkxtap_*} {clkcolumn_* clktap_* clkxtap_*}
+    } else {
+        # A window wider than any arrival: slew alone. The cap of 0.12 ns on estimates at slow stays under the clock
+        # ECO stage's 0.16 ns on extraction, where run 022's moved pins read 0.15 to 0.185 ns on estimates and
+        # 0.161 to 0.174 ns extracted.
+        balance_clock_by_size clk core_clk 6 100.0 0.12 $trunk_cells {clkcolumn_* clktap_* clkxtap_*} {}
+    }
+}
+
 # The SoC delivers s_axil_aclk edge-aligned with clk, and the two clocks are timed together.
 # The register port sits at the west edge next to its clock pin, so its tree is shorter than the core clock's:
 # core-to-register paths lose setup by the difference, and register-to-core paths need hold delay cells.

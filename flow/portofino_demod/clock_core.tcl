@@ -11,6 +11,16 @@ set fanout_limit 8
 # node, and those 68 cells took 2.24 of its 4.19 mW of clock power at idle.
 # A leaf over 120 um of loads or a branch over 400 um drives one size up, because its wire
 # rather than its pins then sets the delay.
+# Trial features of the tree, off in release 1.1 (CLOCK_TREE_TRIAL, a list; runs/023_tree_trials.rst):
+# extra_taps and branch_spread here, slew_sizing and arrival_balance in flow/$design/clock.tcl
+set tree_trial [expr {[info exists ::env(CLOCK_TREE_TRIAL)] ? $::env(CLOCK_TREE_TRIAL) : ""}]
+foreach feature $tree_trial {
+    if {$feature ni {extra_taps branch_spread slew_sizing arrival_balance}} {
+        error "clock tree: unknown trial feature $feature"
+    }
+}
+puts "clock tree: trial features: [expr {[llength $tree_trial] ? $tree_trial : {none}}]"
+
 set tree_cells [dict create \
     port sg13g2_buf_16 trunk sg13g2_buf_16 column sg13g2_buf_8 tap sg13g2_buf_8 \
     branch sg13g2_buf_8 driver sg13g2_buf_8 leaf sg13g2_buf_4 gate sg13g2_buf_1 \
@@ -21,6 +31,10 @@ set wide_span [dict create leaf 120.0 branch 400.0 driver 400.0]
 # read up to 0.175 ns of clock-pin slew at the slow corner under leaves of eight scattered loads, and spreading
 # the branch levels as well (800 um) made the routed tree later by 0.12 ns (run 020).
 set leaf_span 250.0
+# Trial branch_spread: a buffer above the leaves takes at most 500 um of loads where one buffer would take them
+# all. Run 022's wide gated branches (the u_cir_unit words: 37 flip-flops over 725 to 1,460 um) have one buffer in
+# series below the driver, driving every leaf of the branch.
+set branch_span [expr {"branch_spread" in $tree_trial ? 500.0 : 0.0}]
 
 # A gated branch whose loads span over 700 um gets one more level, which cuts its long nets, and hangs one
 # trunk level higher. Run 018's first trees read such branches 0.2 to 0.6 ns late on placement estimates.
@@ -107,7 +121,7 @@ proc drive {net iterms} {
 # Build a balanced subtree of levels buffer levels under a net, top down, and return the buffer count
 set built 0
 proc build_below {net loads levels role prefix} {
-    global fanout_limit built leaf_span
+    global fanout_limit built leaf_span branch_span
     if {$levels == 0} {
         drive $net [lmap load $loads {lindex $load 0}]
         return
@@ -118,9 +132,13 @@ proc build_below {net loads levels role prefix} {
         error "clock tree: [llength $loads] loads need more than $levels levels below [$net getName]"
     }
 
-    # Spread sparse leaves over more buffers where the net has room for them
+    # Spread sparse leaves over more buffers where the net has room for them, and a wide branch's upper levels
+    # likewise where one buffer would take them all, so that it drives a local group rather than the whole span
     if {$levels == 1} {
         set spread [expr {min($fanout_limit, [llength $loads], int(ceil([span_of $loads] / $leaf_span)))}]
+        set count [expr {max($count, $spread)}]
+    } elseif {$count == 1 && $branch_span > 0} {
+        set spread [expr {min($fanout_limit, ([llength $loads] + $fanout_limit - 1) / $fanout_limit, int(ceil([span_of $loads] / $branch_span)))}]
         set count [expr {max($count, $spread)}]
     }
     set index 0
@@ -306,12 +324,45 @@ foreach item $tap_items {
     lassign [region_of [lindex $item 1] [lindex $item 2]] column row
     dict lappend own [list $column $row] [concat $item [tap_distance $item $column $row]]
 }
+# Build the taps and the column nodes
+# A node with nothing below it is left out, so that no tap of an empty region is a dummy load.
+proc trunk_node {role name x y loads} {
+    global built fanout_limit
+    set loads [lsearch -all -inline -not -exact $loads ""]
+    if {![llength $loads]} {
+        return ""
+    }
+    if {[llength $loads] > $fanout_limit} {
+        error "clock tree: trunk node $name has [llength $loads] loads"
+    }
+    set buffer [tree_buffer $role $name $x $y]
+    incr built
+    drive [[$buffer findITerm X] getNet] $loads
+    return [$buffer findITerm A]
+}
+
 set region_tops [dict create]
+set extra_taps {}
 set overflow {}
 dict for {region items} $own {
     set items [lsort -real -index 3 $items]
     dict set region_tops $region [lmap item [lrange $items 0 [expr {$fanout_limit - 1}]] {lindex $item 0}]
-    lappend overflow {*}[lrange $items $fanout_limit end]
+    set rest [lrange $items $fanout_limit end]
+    if {![llength $rest]} continue
+    if {"extra_taps" ni $tree_trial} {
+        lappend overflow {*}$rest
+        continue
+    }
+    # Trial extra_taps: a crowded region gets extra taps beside its branches, each one trunk level above them like
+    # a tap. Run 022 hangs such branches on the nearest tap with room instead: 59 of them, the u_cir_unit word
+    # gates up to 866 um from a sg13g2_buf_8 tap that drives eight such wires, which read 0.35 ns of slew at the
+    # gates on placement estimates and their flip-flops 0.2 to 0.3 ns after the rest (runs/023_tree_trials.rst).
+    set index 0
+    foreach group [split_groups [lmap item $rest {lrange $item 0 2}] [expr {([llength $rest] + $fanout_limit - 1) / $fanout_limit}]] {
+        lassign [centre $group] x y
+        lappend extra_taps [list $region $index $x $y [lmap item $group {lindex $item 0}]]
+        incr index
+    }
 }
 foreach item $overflow {
     set best ""
@@ -334,7 +385,14 @@ foreach item $overflow {
     }
     dict lappend region_tops $best [lindex $item 0]
 }
-puts "clock tree: [llength $tap_items] branches on [dict size $region_tops] taps, [llength $overflow] on a neighbouring tap"
+set extra_loads 0
+foreach extra $extra_taps {
+    lassign $extra region index x y loads
+    set name clkxtap_[join $region _]_$index
+    lappend column_items [list 0 [list [trunk_node tap $name $x $y $loads] $x $y]]
+    incr extra_loads [llength $loads]
+}
+puts "clock tree: [llength $tap_items] branches on [dict size $region_tops] taps, [llength $overflow] on a neighbouring tap, $extra_loads on [llength $extra_taps] extra taps"
 
 # Hang the taller branches on the nearest column node of their level with room beside its two inputs
 set column_gates [dict create]
@@ -362,23 +420,6 @@ foreach entry $column_items {
     dict lappend column_gates $best [lindex $item 0]
 }
 puts "clock tree: [llength $column_items] branches on column nodes"
-
-# Build the taps and the column nodes
-# A node with nothing below it is left out, so that no tap of an empty region is a dummy load.
-proc trunk_node {role name x y loads} {
-    global built fanout_limit
-    set loads [lsearch -all -inline -not -exact $loads ""]
-    if {![llength $loads]} {
-        return ""
-    }
-    if {[llength $loads] > $fanout_limit} {
-        error "clock tree: trunk node $name has [llength $loads] loads"
-    }
-    set buffer [tree_buffer $role $name $x $y]
-    incr built
-    drive [[$buffer findITerm X] getNet] $loads
-    return [$buffer findITerm A]
-}
 
 # Pair nodes {position input} level by level into one along x or y, with the branches hung at each level
 proc pair_up {nodes axis fixed role prefix extras} {
