@@ -57,7 +57,7 @@ clocks_inputs := $(COMMON) $(SDC) flow/extract.tcl flow/eco_clock.tcl flow/eco_e
 # A stage runs again only when the hash of its inputs changes, whatever the files' dates say.
 $(BUILD)/hash/%: FORCE
 	@mkdir -p $(@D) $(REPORTS)
-	@{ echo "$(TOOLS) $(RTL_FILES)$(if $(and $(CLOCK_TREE_TRIAL),$(filter cts,$*)), clock tree trial: $(CLOCK_TREE_TRIAL))"; sha256sum $(sort $($*_inputs)); } | sha256sum > $@.new
+	@{ echo "$(TOOLS) $(RTL_FILES)$(if $(and $(CLOCK_TREE_FEATURES),$(filter cts,$*)), clock tree features: $(CLOCK_TREE_FEATURES))"; sha256sum $(sort $($*_inputs)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD)/hash/floorplan: $(BUILD)/1_synth.v

@@ -3,14 +3,15 @@
 # Build both clock trees by structure
 source flow/$design/clock_core.tcl
 
-# Trial slew_sizing or arrival_balance (runs/023_tree_trials.rst): buffer sizes below the trunk on placement estimates
-if {"slew_sizing" in $tree_trial || "arrival_balance" in $tree_trial} {
+# Feature slew_sizing, or arrival_balance (tried, left out; runs/023_tree_trials.rst): buffer sizes below the trunk on
+# placement estimates
+if {"slew_sizing" in $tree_features || "arrival_balance" in $tree_features} {
     source flow/clock_balance.tcl
     set ::clock_tree_built 1
     read_constraints
     set_parasitics
     set trunk_cells {clkport clktrunk_* clkcolumn_* clktap_* clkxtap_*}
-    if {"arrival_balance" in $tree_trial} {
+    if {"arrival_balance" in $tree_features} {
         balance_clock_by_size clk core_clk 8 0.10 0.13 $trunk_cells {clktap_* clkxtap_*} {clkcolumn_* clktap_* clkxtap_*}
     } else {
         # A window wider than any arrival: slew alone. The cap of 0.12 ns on estimates at slow stays under the clock

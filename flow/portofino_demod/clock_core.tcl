@@ -11,15 +11,19 @@ set fanout_limit 8
 # node, and those 68 cells took 2.24 of its 4.19 mW of clock power at idle.
 # A leaf over 120 um of loads or a branch over 400 um drives one size up, because its wire
 # rather than its pins then sets the delay.
-# Trial features of the tree, off in release 1.1 (CLOCK_TREE_TRIAL, a list; runs/023_tree_trials.rst):
-# extra_taps and branch_spread here, slew_sizing and arrival_balance in flow/$design/clock.tcl
-set tree_trial [expr {[info exists ::env(CLOCK_TREE_TRIAL)] ? $::env(CLOCK_TREE_TRIAL) : ""}]
-foreach feature $tree_trial {
+# Tree features beyond release 1.1's tree (CLOCK_TREE_FEATURES, a list; runs/023_tree_trials.rst): extra_taps and
+# branch_spread here, slew_sizing and arrival_balance in flow/$design/clock.tcl. The flow builds with extra_taps and
+# slew_sizing; "none" builds release 1.1's tree, and the other two were tried and left out.
+set tree_features {extra_taps slew_sizing}
+if {[info exists ::env(CLOCK_TREE_FEATURES)] && $::env(CLOCK_TREE_FEATURES) ne ""} {
+    set tree_features [expr {$::env(CLOCK_TREE_FEATURES) eq "none" ? {} : $::env(CLOCK_TREE_FEATURES)}]
+}
+foreach feature $tree_features {
     if {$feature ni {extra_taps branch_spread slew_sizing arrival_balance}} {
-        error "clock tree: unknown trial feature $feature"
+        error "clock tree: unknown feature $feature"
     }
 }
-puts "clock tree: trial features: [expr {[llength $tree_trial] ? $tree_trial : {none}}]"
+puts "clock tree: features: [expr {[llength $tree_features] ? $tree_features : {none}}]"
 
 set tree_cells [dict create \
     port sg13g2_buf_16 trunk sg13g2_buf_16 column sg13g2_buf_8 tap sg13g2_buf_8 \
@@ -31,10 +35,10 @@ set wide_span [dict create leaf 120.0 branch 400.0 driver 400.0]
 # read up to 0.175 ns of clock-pin slew at the slow corner under leaves of eight scattered loads, and spreading
 # the branch levels as well (800 um) made the routed tree later by 0.12 ns (run 020).
 set leaf_span 250.0
-# Trial branch_spread: a buffer above the leaves takes at most 500 um of loads where one buffer would take them
-# all. Run 022's wide gated branches (the u_cir_unit words: 37 flip-flops over 725 to 1,460 um) have one buffer in
-# series below the driver, driving every leaf of the branch.
-set branch_span [expr {"branch_spread" in $tree_trial ? 500.0 : 0.0}]
+# Feature branch_spread (tried, left out): a buffer above the leaves takes at most 500 um of loads where one buffer
+# would take them all. Run 022's wide gated branches (the u_cir_unit words: 37 flip-flops over 725 to 1,460 um) have
+# one buffer in series below the driver, driving every leaf of the branch.
+set branch_span [expr {"branch_spread" in $tree_features ? 500.0 : 0.0}]
 
 # A gated branch whose loads span over 700 um gets one more level, which cuts its long nets, and hangs one
 # trunk level higher. Run 018's first trees read such branches 0.2 to 0.6 ns late on placement estimates.
@@ -349,12 +353,12 @@ dict for {region items} $own {
     dict set region_tops $region [lmap item [lrange $items 0 [expr {$fanout_limit - 1}]] {lindex $item 0}]
     set rest [lrange $items $fanout_limit end]
     if {![llength $rest]} continue
-    if {"extra_taps" ni $tree_trial} {
+    if {"extra_taps" ni $tree_features} {
         lappend overflow {*}$rest
         continue
     }
-    # Trial extra_taps: a crowded region gets extra taps beside its branches, each one trunk level above them like
-    # a tap. Run 022 hangs such branches on the nearest tap with room instead: 59 of them, the u_cir_unit word
+    # Feature extra_taps: a crowded region gets extra taps beside its branches, each one trunk level above them like
+    # a tap. Release 1.1 (run 022) hangs such branches on the nearest tap with room instead: 59 of them, the u_cir_unit word
     # gates up to 866 um from a sg13g2_buf_8 tap that drives eight such wires, which read 0.35 ns of slew at the
     # gates on placement estimates and their flip-flops 0.2 to 0.3 ns after the rest (runs/023_tree_trials.rst).
     set index 0
