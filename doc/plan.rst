@@ -860,6 +860,16 @@ ungated flip-flops     region buffer, two ``sg13g2_buf_1``, driver, leaf
 SRAM clock pins        region buffer
 =====================  ======================================================
 
+A tap drives at most eight branches. A region with more, such as the one
+at the centre of the 64 ``u_cir_unit`` word gates, keeps its eight nearest
+on its tap and gets extra taps for the rest: they are grouped by location
+into groups of at most eight, and each group's tap buffer stands at the
+group's centre and hangs on the nearest column node with room, one trunk
+level above the branches, as a tap does. No path gains a cell. Release 1.1
+hung such branches on the nearest tap with room instead, up to 866 um away,
+where a tap drove eight long wires and the gates read up to 0.354 ns of
+slew on placement estimates (runs/023_tree_trials.rst).
+
 A branch whose loads span more than 700 um (width plus height) takes one
 more level below its driver, which shortens its long nets, and hangs one
 trunk level higher. The driver is a buffer beside its gate, because the
@@ -884,7 +894,7 @@ of ``sg13g2_buf_8``. The buffer count follows from the leaf fill.
 With 11,668 clock sinks at 7.35 a leaf, the trees take about 1,590 leaves,
 about 220 buffers in the levels above them, 158 drivers and about 160
 trunk, tap and region buffers, close to the 2,063 that run 018's seventh
-tree placed.
+tree placed; the extra taps add nine (2,085 in run 023).
 
 *Register clock.* ``s_axil_aclk`` enters at the west edge beside the
 register port. Its 118 flip-flops and three gates are clustered into a tree
@@ -899,8 +909,18 @@ flip-flops and latches), at least 0.10 ns after the core clock's at both
 corners, inside the window of 0 to 0.45 ns. The tree stage fails outside
 that window.
 
-*Slew.* The tree stage fails if a flip-flop's clock pin reads more than
-0.30 ns of slew at the slow corner on placement estimates. Run 015's tree
+*Slew.* Once the core tree is built, every buffer below the trunk whose
+sinks read more than 0.12 ns of slew at the slow corner on placement
+estimates goes one size up, and the taps and column nodes may too, in
+rounds until none does (``flow/clock_balance.tcl``); no cell is added and
+none moves. The clock ECO stage moves a flip-flop's clock pin above
+0.16 ns on the routed block's extraction, and release 1.1's moved pins read
+0.15 to 0.185 ns on estimates and 0.161 to 0.174 ns extracted, so the cap
+lies below the trigger by more than that gap. In run 023 the sizing made 29
+buffers larger, and the routed block's worst clock pin read 0.149 ns, with
+nothing for the clock ECO stage to move. The tree stage fails if a
+flip-flop's clock pin reads more than 0.30 ns of slew at the slow corner on
+placement estimates. Run 015's tree
 read 0.540 ns there and 244.71 ps at the typical corner in sign-off, whose
 limit is 150 ps. Scaled by that ratio, the limit reads 0.331 ns on
 estimates.

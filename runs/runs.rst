@@ -219,3 +219,12 @@ the whole sign-off run of run 022 (release 1.1; run 017 wrote it for 1.0).
      - 0
      - 0
      - 49.37% of a 4,128.00 x 1,179.36 um die, routed
+   * - `023 <023_tree_trials.rst>`_
+     - 483e736 (scratch, ``CLOCK_TREE_TRIAL="extra_taps slew_sizing"``)
+     - clock ECO stage (tree trials on run 022's placement, then one flow from the tree stage, eight threads)
+     - 0.00
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - 2,086 core tree buffers, 51,520 um2; clock ECO stage moved nothing
