@@ -524,8 +524,11 @@ windows and repeatability) are left out of the table.
        leaves of eight scattered loads span several hundred um.
      - serious
      - Leaves take at most 250 um of loads and branches 800 um where their
-       parent has room. The crowded taps are not yet relieved.
-     - runs 019 and 020; open
+       parent has room. Extra taps take the branches that a crowded tap
+       cannot (run 023). The skew read 0.525 ns on run 024's finished
+       block, still over 0.45 ns: one gate's 185 flip-flops spread over
+       2,045 um, and small branches arrive early.
+     - runs 019, 020, 023 and 024; open
    * - K2
      - The tree stage checks slew only at flip-flops, and its 0.30 ns limit
        rests on run 015's ratio of estimate to sign-off (0.45). This tree's
@@ -575,8 +578,10 @@ windows and repeatability) are left out of the table.
        flip-flop clock pins, which read up to 0.175 ns at the slow corner
        under scattered ``u_cir_unit`` leaves (114 ps at typical).
      - serious
-     - Leaves spread by span as in K1.
-     - runs 019 and 020
+     - Leaves spread by span as in K1. The tree stage sizes buffers up until
+       every sink reads at most 0.12 ns on placement estimates; run 024's
+       clock ECO stage moved no pin (worst 0.149 ns routed).
+     - runs 019, 020, 023 and 024
    * - K12
      - Routed, the idle clock power is 3.84 mW against 4.0 mW, where the
        plan quoted 3.67 mW on placement estimates.

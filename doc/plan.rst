@@ -894,7 +894,8 @@ of ``sg13g2_buf_8``. The buffer count follows from the leaf fill.
 With 11,668 clock sinks at 7.35 a leaf, the trees take about 1,590 leaves,
 about 220 buffers in the levels above them, 158 drivers and about 160
 trunk, tap and region buffers, close to the 2,063 that run 018's seventh
-tree placed; the extra taps add nine (2,085 in run 023).
+tree placed; the extra taps add nine (2,085 at the tree stage in runs 023
+and 024).
 
 *Register clock.* ``s_axil_aclk`` enters at the west edge beside the
 register port. Its 118 flip-flops and three gates are clustered into a tree
@@ -933,7 +934,10 @@ network then costs 3.67 mW at the typical corner on placement estimates, of
 which the core tree above the gates takes 3.17 mW in 213 cells, the gates'
 clock pins 0.28 mW and the register clock's tree 0.22 mW. The flip-flops'
 2.24 mW (Sequential) belongs to the 458 ungated ones. On run 019's finished
-block, with its extraction, the clock network costs 3.868 mW at idle.
+block, with its extraction, the clock network costs 3.868 mW at idle, on
+run 022's (release 1.1) 3.760 mW and on run 024's (release 1.2) 3.865 mW,
+of which the core tree above the gates takes 3.346 mW, the core gates
+0.283 mW and the register clock's tree 0.234 mW (``scripts/clock_power.tcl``).
 
 Resets
 ~~~~~~

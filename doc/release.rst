@@ -2,6 +2,119 @@
 portofino-demod release notes
 =============================
 
+Release 1.2
+===========
+
+Release 1.2, the commit that adds this section, hands the same block to chip integration
+again: the RTL, constraints, limits and testbench of release 1.0, with
+release 1.1's implementation and a changed core clock tree. It is an
+implementation change, with no RTL change and no constraint, margin or
+test eased. Its build is run 024 (run record *Release 1.2 build*):
+``make signoff`` from a fresh clone of commit 5a7081e into an empty build
+folder, at eight threads, with the views of commit 1eb42f3. Its whole
+sign-off run read **SIGNOFF PASS** (30 checks), and the project's own
+checks passed on the same database. Releases 1.1 (commit 1dc6985) and 1.0
+(commit a2a74ec) stay as they were released.
+
+What changed
+------------
+
+* A tap of the core clock's H-tree drives at most eight branches. A region
+  with more gets extra taps, one for each group of at most eight branches,
+  placed at the group's centre and hung one trunk level above the branches,
+  in place of release 1.1's overflow to the nearest tap with room, up to
+  866 um away (*portofino-demod specification*, section "Clock trees").
+  The core tree has nine more buffers.
+* Once the core tree is built, every buffer below the trunk whose sinks
+  read more than 0.12 ns of slew at the slow corner on placement estimates
+  goes one size up, in rounds, with no cell added or moved
+  (``flow/clock_balance.tcl``). The clock ECO stage, which moves a clock
+  pin above 0.16 ns on the routed block, found nothing to move.
+* ``CLOCK_TREE_FEATURES=none`` builds release 1.1's tree from the same
+  flow files, for comparison (run 023).
+* ``make pin-table`` writes ``doc/pins.txt``, which now holds the pin places
+  of releases 1.1 and 1.2.
+
+For the integrator the ports, pin places, LEF, supply pins, modes and
+constraints are release 1.1's: run 024 wrote release 1.1's LEF byte for
+byte. The clock insertion delays are shorter again, so the chip's trees
+must be balanced against the release 1.2 views (*portofino-demod
+integration notes*, section "Insertion delay"). The port reference pins in
+the SDC views name other registers, as they follow the tree.
+
+*Correction to release 1.1's notes.* They said that the pins were release
+1.0's. The pin places of release 1.1 differ from release 1.0's on the west
+and east edges (the register bus's response codes and single control pins,
+``s_axil_aresetn``, ``s_axil_aclk`` and ``scan_out``), as its LEF view
+shows, and ``doc/pins.txt`` still held release 1.0's places until it was
+written again from run 024 (*portofino-demod integration notes*, section
+"Pins").
+
+What was measured
+-----------------
+
+Each figure is run 024's, from the whole sign-off run or the project's own
+script named; 1.1's are run 022's and 1.0's run 017's.
+
+=====================================  ===================  ===================  ===================  ==============================
+Figure                                 1.0 (run 017)        1.1 (run 022)        1.2 (run 024)        Check
+=====================================  ===================  ===================  ===================  ==============================
+setup, slow corner                     +0.064 ns            +0.228 ns            +0.017 ns            sign-off
+hold, fast corner                      +0.023 ns            +0.027 ns            +0.043 ns            sign-off
+clock-pin slew, typical                110.96 ps            138.29 ps            95.08 ps             sign-off (150 ps)
+port registers from the mean           0.390 ns             0.256 ns             0.194 ns             sign-off (0.5 ns)
+workload power, typical                95.92 mW             80.50 mW             80.65 mW             sign-off
+standard-cell power, idle              10.30 mW (11.3%)     6.03 mW (8.1%)       6.13 mW (8.2%)       ``make check-power``
+standard-cell power, quarter rate      31.69 mW (34.8%)     24.33 mW (32.5%)     24.46 mW (32.6%)     ``make check-power``
+standard-cell power, full load         91.07 mW             74.79 mW             74.94 mW             ``make check-power``
+clock network power, idle              8.009 mW             3.760 mW             3.865 mW             integration report (4.0 mW)
+core clock latest, slow                3.138 ns             2.420 ns             2.313 ns             integration report (2.5 ns)
+core clock skew, slow                  0.782 ns             0.641 ns             0.525 ns             integration report (0.45 ns)
+core tree buffers, area                3,162, 123,272 um2   2,076, 50,631 um2    2,086, 51,520 um2    integration report
+dummy loads                            794                  0                    0                    integration report
+cells from ``clk`` to a flip-flop      up to 26 buffers     11 or 12             11 or 12             tree stage report (12)
+register clock after core, slow/fast   +0.42 / +0.23 ns     +0.127 / +0.091 ns   +0.091 / +0.065 ns   integration report
+hold buffers                           1,675                462                  368                  integration report (1,000)
+tie cells                              13,067               1,882                1,882                integration report (3,000)
+read register from its data pin        up to 1,004 um       at most 31.7 um      at most 31.7 um      floorplan log (100 um)
+worst SRAM read slack, slow            +0.064 ns            +1.502 ns            +1.502 ns            integration report
+clock pins moved by the clock ECO      7                    25                   0                    clock ECO stage log (none)
+utilization                            53.12%               49.37%               49.35%               ``make check-outline`` (54%)
+placed standard cells                  105,071              90,442               90,379               sign-off
+=====================================  ===================  ===================  ===================  ==============================
+
+The setup margin is the release's weakest figure: +0.017 ns at the slow
+corner, on a register-to-register path inside ``u_pilot_unit``
+(``phase_a[0]`` to ``weight_im_b[3]``). The ECO rounds repair setup to the
+flow's 0.000 ns and no further. On the same placement as release 1.1,
+whose worst path read +0.228 ns, the new tree's arrivals leave this path
+the worst; which arrivals made it so was not traced. It passes sign-off;
+it is less margin than releases 1.0 and 1.1 had.
+
+What stays open
+---------------
+
+``signoff/pending`` holds two rows under the project's own keys, which
+sign-off lists and does not judge:
+
+* ``release-mutants`` (tool): as in 1.0 and 1.1, a release judges the
+  mutants with the main bench alone, which catches 25 of 30 where 26 are
+  needed. ``signoff run --release`` on run 024 read SIGNOFF FAIL on the
+  mutant check alone, 25 of 30 caught (83.3% against 85%), with 30 checks
+  passed, ``record`` included (see `Open`_).
+* ``core-clock-skew``: 0.525 ns at the slow corner against 0.45 ns, the
+  best of the attempts (runs 019 to 022 read 0.614 to 0.683 ns, and run
+  023's tree trials on placement estimates 0.448 to 0.584 ns, the lowest
+  only with more buffers than the 2,400 allowed). One clock gate,
+  ``u_fft_engine.u_gate_control``, drives 185 flip-flops spread over 2,045
+  by 600 um, so its far leaves arrive last, and branches of one to five
+  flip-flops arrive about 0.1 ns a level early at the smallest buffer.
+  Setup and hold pass with it.
+
+The clock ECO target, open in release 1.1, is met: the stage moved no pin.
+The extra DRC rules and metal density stay unchecked, as in 1.0.
+
+
 Release 1.1
 ===========
 
@@ -35,8 +148,9 @@ What changed
 * ``make check-outline`` holds the frozen die and aspect and fails above
   54% utilization.
 
-For the integrator the ports, pins, LEF outline, supply pins, modes and
-constraints are unchanged. The clock insertion delays are shorter and the
+For the integrator the ports, LEF outline, supply pins, modes and
+constraints are unchanged; the pin places are not (corrected in release
+1.2's notes, above). The clock insertion delays are shorter and the
 Liberty views' clock pin capacitance smaller, so the chip's trees must be
 balanced against the new views (*portofino-demod integration notes*,
 section "Insertion delay").
