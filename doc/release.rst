@@ -5,7 +5,7 @@ portofino-demod release notes
 Release 1.2
 ===========
 
-Release 1.2, the commit that adds this section, hands the same block to chip integration
+Release 1.2, commit 851559e, hands the same block to chip integration
 again: the RTL, constraints, limits and testbench of release 1.0, with
 release 1.1's implementation and a changed core clock tree. It is an
 implementation change, with no RTL change and no constraint, margin or

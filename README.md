@@ -8,7 +8,7 @@ The picture and the figures below are run 024's (runs/024_release_build.rst), th
 
 Release 1.2's build is **signed off**: the whole `signoff run signoff/portofino_demod.toml -j 8 --record` on run 024 at commit 1eb42f3 read SIGNOFF PASS (30 checks passed, lock included; frozen, levels, faults and record not applicable, since `--record` writes the record). `signoff run --release` on the same build fails on the release's mutant bar alone (30 checks passed, `record` included), which `signoff/pending` holds as a tool row (see below). The project's own checks all passed in the same `make signoff`: outline and utilization, power at idle, quarter rate and full load, scan shift through all eight chains, four-state reset, reset domains, the LEF and timing models against the block and the clock-net split, each with its bad case, and the integration report.
 
-**Release 1.2** is the commit that adds the release notes (doc/release.rst, section "Release 1.2") and run 024's record on top of the views of commit 1eb42f3; its flow files are those of commit 5a7081e, apart from `make pin-table`, which now writes doc/pins.txt. It changes release 1.1's core clock tree alone: a region with more than eight branches gets extra taps in place of hanging them on far taps, and buffers below the trunk go one size up until every sink reads at most 0.12 ns of slew at the slow corner on placement estimates. The RTL, constraints, limits and testbench are release 1.0's. The clock ECO stage now moves no clock pin, which release 1.1 missed. One target stays missed and open in `signoff/pending`: the core clock's skew, 0.525 ns against 0.45 ns (0.641 ns in 1.1). The setup margin is thinner: +0.017 ns, against +0.228 ns in 1.1 and +0.064 ns in 1.0. A release judges the mutants with the main bench alone, which catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable during writes and carrier-buffer reads, which no port shows, and the fifth is equivalent. Sign-off's proofs that would replace them are killed at 20 s of CPU, with `patience = 10` as with none, so the item is a tool row in `signoff/pending`. `signoff run --release` read SIGNOFF FAIL on that check alone on run 017 at commits 956381b, 2640b50 and 4fb1643, on run 022 at commit 4d9cba7 and on run 024 at commit ee6f6e8, and the mutant check alone with the main bench read the same 25 of 30 at commits d9fc754, 67170aa and c4e6e5f. The gating probes' extra bench stands in for the bar: with it, the whole run catches 29 of 30 (see doc/release.rst, section "Open").
+**Release 1.2** is commit 851559e, which adds the release notes (doc/release.rst, section "Release 1.2") and run 024's record on top of the views of commit 1eb42f3; its flow files are those of commit 5a7081e, apart from `make pin-table`, which now writes doc/pins.txt. It changes release 1.1's core clock tree alone: a region with more than eight branches gets extra taps in place of hanging them on far taps, and buffers below the trunk go one size up until every sink reads at most 0.12 ns of slew at the slow corner on placement estimates. The RTL, constraints, limits and testbench are release 1.0's. The clock ECO stage now moves no clock pin, which release 1.1 missed. One target stays missed and open in `signoff/pending`: the core clock's skew, 0.525 ns against 0.45 ns (0.641 ns in 1.1). The setup margin is thinner: +0.017 ns, against +0.228 ns in 1.1 and +0.064 ns in 1.0. A release judges the mutants with the main bench alone, which catches 25 of the 30 drawn mutants where 26 are needed. Four survivors change only clock-gate enables, an SRAM read enable during writes and carrier-buffer reads, which no port shows, and the fifth is equivalent. Sign-off's proofs that would replace them are killed at 20 s of CPU, with `patience = 10` as with none, so the item is a tool row in `signoff/pending`. `signoff run --release` read SIGNOFF FAIL on that check alone on run 017 at commits 956381b, 2640b50 and 4fb1643, on run 022 at commit 4d9cba7 and on run 024 at commit ee6f6e8, and the mutant check alone with the main bench read the same 25 of 30 at commits d9fc754, 67170aa and c4e6e5f. The gating probes' extra bench stands in for the bar: with it, the whole run catches 29 of 30 (see doc/release.rst, section "Open").
 
 **Release 1.1** is commit 1dc6985, which adds its release notes (doc/release.rst, section "Release 1.1") and run 022's record on top of the views of commit 4d9cba7; its flow files are those of commit b7fa359. It is an implementation change of release 1.0 (commit a2a74ec): the same RTL, constraints, limits and testbench, with clock trees built by structure, SRAM read registers fixed beside their data pins, shared tie cells and scan chains reordered by leaf clock net.
 
